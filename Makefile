@@ -145,7 +145,7 @@ test-flow: $(FLOW_DIR)/3_2_place.odb
 # Stages after placement
 .PHONY: cts hold grt route gds timing
 cts: $(FLOW_DIR)/4_1_cts.odb
-hold: $(FLOW_DIR)/4_2_hold.odb
+hold: $(FLOW_DIR)/4_4_hold_shift.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
@@ -163,15 +163,30 @@ $(STAMPS)/cts: flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_2_plac
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,flow/cts.tcl)
 
-# Hold repair under the shift constraints
-$(STAMPS)/hold: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
-	$(call stamp,hold THREADS=$(THREADS))
+# Hold repair, one functional corner a session, then shift
+$(STAMPS)/hold_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
+	$(call stamp,hold_slow THREADS=$(THREADS))
 
-$(FLOW_DIR)/4_2_hold.odb: $(STAMPS)/hold
+$(FLOW_DIR)/4_2_hold_slow.odb: export HOLD_STEP := slow
+$(FLOW_DIR)/4_2_hold_slow.odb: $(STAMPS)/hold_slow
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_2_hold_slow.odb FORCE
+	$(call stamp,hold_fast THREADS=$(THREADS))
+
+$(FLOW_DIR)/4_3_hold_fast.odb: export HOLD_STEP := fast
+$(FLOW_DIR)/4_3_hold_fast.odb: $(STAMPS)/hold_fast
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_shift: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_3_hold_fast.odb FORCE
+	$(call stamp,hold_shift THREADS=$(THREADS))
+
+$(FLOW_DIR)/4_4_hold_shift.odb: export HOLD_STEP := shift
+$(FLOW_DIR)/4_4_hold_shift.odb: $(STAMPS)/hold_shift
 	$(call run_stage,flow/hold.tcl)
 
 # Global route and antenna repair
-$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_2_hold.odb FORCE
+$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_4_hold_shift.odb FORCE
 	$(call stamp,grt THREADS=$(THREADS))
 
 $(FLOW_DIR)/5_1_grt.odb: export ROUTE_STEP := global

@@ -68,6 +68,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pat_clk]
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pat_clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks pat_clk]
 
+# Reset of the edge link
+# Bound the assertion of rst_n at the clk_half reset synchronizer to one core period, and drop hold, since its release is synchronized to clk_half.
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_half]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_half]
+
 # Scan steps into the edge-link registers
 # Bound the step from the pattern and SPI lockup latches into the edge-link registers to one core period, and drop hold. These paths carry data only in shift mode, where all trees run on clk, and pat_clk and spi_sck have no fixed phase to clk_half.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks {pat_clk spi_sck}] -to [get_clocks clk_half]

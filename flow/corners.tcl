@@ -19,11 +19,27 @@ proc read_corner_libraries {} {
   }
 }
 
+# Read the Liberty views of one corner alone
+# With two corners in one session, a generated clock takes the slow latency
+# up to its divider at the fast corner too, so hold on clk_half and edge_clk
+# is repaired one corner a session.
+proc read_one_corner {corner} {
+  define_corners $corner
+  if {$corner eq "slow"} {
+    set libs $::slow_libs
+  } else {
+    set libs $::fast_libs
+  }
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
 # Write setup and hold slack of each corner to a report
-proc report_corner_slack {report title} {
+proc report_corner_slack {report title {corners {slow fast}}} {
   set file [open $report a]
   puts $file "$title"
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set setup [sta::worst_slack -scene $corner -max]
     set setup_total [sta::total_negative_slack -scene $corner -max]
     set hold [sta::worst_slack -scene $corner -min]

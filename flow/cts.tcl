@@ -174,15 +174,6 @@ repair_design
 # Repair setup
 repair_timing -setup
 
-# Repair hold at both corners, the edge-link outputs aside
-# With both corners loaded, edge_clk takes the slow latency up to its divider
-# at the fast corner too, which shows a hold miss of about 4 ns at edge_data
-# that neither corner has alone, and repair_timing stops on it (RSZ-0064).
-# Their hold is left out of the rest of this session, and the reports of one
-# corner at a time judge it. The margin keeps 50 ps for the extracted wires.
-set_false_path -hold -to [get_ports edge_data*]
-repair_timing -hold -hold_margin 0.05
-
 # Legalize
 detailed_placement
 check_placement -verbose
@@ -191,7 +182,7 @@ check_supplies
 
 # Report timing, skew and the SRAM lead
 estimate_parasitics -placement
-report_corner_slack $report "After repair, edge_data hold aside"
+report_corner_slack $report "After setup repair"
 utl::redirectFileBegin $report_dir/4_1_cts_clocks.rpt
 report_clock_skew -setup
 report_clock_skew -hold

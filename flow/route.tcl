@@ -8,7 +8,7 @@ set step $::env(ROUTE_STEP)
 
 # Read the previous stage with its constraints
 if {$step eq "global"} {
-  read_db $flow_dir/4_2_hold.odb
+  read_db $flow_dir/4_4_hold_shift.odb
 } elseif {$step eq "detail"} {
   read_db $flow_dir/5_1_grt.odb
 } else {
