@@ -554,8 +554,12 @@ Resets
 
 ``rst_n`` asserts asynchronously in every domain. The ``clk`` domain and the
 ``pat_clk`` domain each release it through a ``pmx_reset_sync`` of two
-flip-flops. The SPI domain takes ``rst_n`` directly and is released while
-``spi_sck`` is idle, which is timed as recovery against the first SCK edge.
+flip-flops. The edge-link output register has its own ``pmx_reset_sync`` on
+``clk_half``, because ``clk_half`` reaches it well after ``clk`` reaches the
+core's synchronizer. It releases two ``clk_half`` edges after the divider
+starts, before any vector can reach the register. The SPI domain takes
+``rst_n`` directly and is released while ``spi_sck`` is idle, which is timed
+as recovery against the first SCK edge.
 
 ``rst_n`` returns every register to its reset value, stops ``edge_clk`` low,
 sets ``edge_data``, ``bist_done`` and ``bist_fail`` to 0, and leaves the SRAM
@@ -785,7 +789,7 @@ Chain  Scan in             Scan out             Flip-flops
 4      ``pat_data[4]``     ``edge_data[4]``     191
 5      ``pat_data[5]``     ``edge_data[5]``     236
 6      ``pat_data[6]``     ``edge_data[6]``     191
-7      ``pat_data[7]``     ``edge_data[7]``     114
+7      ``pat_data[7]``     ``edge_data[7]``     116
 8      ``pat_data[8]``     ``edge_data[8]``     197
 9      ``pat_data[9]``     ``edge_data[9]``     264
 10     ``pat_data[10]``    ``edge_data[10]``    191
@@ -796,12 +800,21 @@ Chain  Scan in             Scan out             Flip-flops
 15     ``pat_data[15]``    ``edge_data[15]``    235
 =====  ==================  ===================  ================
 
-The lengths are those of the RTL with ``EDGES`` = 4 (3,136 flip-flops, 196
+The lengths are those of the RTL with ``EDGES`` = 4 (3,138 flip-flops, 196
 per chain on average), as the bench run ``scan`` measures them. Each chain
 ends on the edge-link output register of its ``edge_data`` bit, so no
 multiplexer sits between that register and its pad. A lockup latch sits
 where chains 5, 7, 9 and 13 change tree inside the core, and in front of the
 last register of every chain but 7.
+
+RTL freeze
+==========
+
+The RTL is frozen at ``EDGES`` = 4 with the edge-link reset synchronizer on
+``clk_half``, the last change that the first full pass through layout and
+sign-off called for (run ``route_freeze``). The die and core below were fixed
+from that pass. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its run record gives that reason.
 
 Floorplan
 =========
@@ -811,36 +824,65 @@ Pad ring
 
 The pad cells are 80 um wide and 180 um deep. With a 70 um bond pad and a
 70 um seal-ring offset, the inner edge of the pad ring lies 320 um from the
-die edge, and the first pad of a side starts 320 um from the die corner. The
-40 pads of a long side and the 8 of a short side therefore need at least
+die edge, and the first pad of a side starts 320 um from the die corner.
+Pads stand at a pitch of 85 um, so that a 5 um I/O filler separates every
+pair. The 40 pads of a long side and the 8 of a short side therefore need at
+least
 
 .. code-block:: text
 
-   height = 2 x 320 + 40 x 80 = 3,840 um
-   width  = 2 x 320 +  8 x 80 = 1,280 um
+   height = 2 x 320 + 39 x 85 + 80 = 4,035 um
+   width  = 2 x 320 +  7 x 85 + 80 = 1,315 um
 
-Core
-----
+Core and die
+------------
 
-The cell area is an estimate until synthesis measures it. About 3,500 scan
-flip-flops at 64 um\ :sup:`2`, 27,500 other cells at 9 um\ :sup:`2` and the
-hold cells at the SRAM inputs give about 0.50 mm\ :sup:`2`. The eight SRAMs
-of 596.48 um by 118.78 um add 0.567 mm\ :sup:`2`. Utilization counts cells
-and macros over the core, so the core at 53% is
+The die and core were fixed at RTL freeze from the cell area measured on the
+routed chip of run ``route_second``. Utilization counts cells and macros over
+the core. That run used 49.2% of a 610.08 um by 3,299.94 um core, which is
+0.991 mm\ :sup:`2` of cells and SRAMs, clock tree and hold cells included.
+The core at 53% is then
 
 .. code-block:: text
 
-   core area = (0.50 + 0.567) / 0.53 = 2.01 mm2
-   width     = 2 x 118.78 (SRAM columns) + 372 (logic strip) = 610 um
-   height    = 2.01 mm2 / 610 um = 3,300 um
+   core area  = 0.991 mm2 / 0.53                        = 1.870 mm2
+   width      = 2 x 118.78 (SRAM columns) + 372 (logic strip) = 610 um
+   height     = 1.870 mm2 / 610 um                      = 3,065 um
 
-On the site and row grid the core is 610.08 um by 3,299.94 um (1,271 sites
-of 0.48 um by 873 rows of 3.78 um). With a margin of about 50 um east and
-west and 55 um north and south for the core ring, the die is 1,350 um by
-4,050 um, a ratio of 3.0. It is larger than the
-pad ring's minimum, so the core sets it. The die is fixed at RTL freeze from
-the measured cell area as the larger of that core's die and the pad ring.
-The measured utilization is not available yet.
+On the site and row grid the core is 610.08 um by 3,065.58 um (1,271 sites
+of 0.48 um by 811 rows of 3.78 um). With the 320 um of the pad ring and
+50 um for the core ring on each side, this core needs a die of 1,350 um by
+3,806 um. The pad ring needs 4,035 um of height, more than the core, so the
+pad ring sets the height and the core sets the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Aspect
+   * - Core at 53%, with pad ring and core ring
+     - 1,350
+     - 3,806
+     - 2.8
+   * - Pad ring at 85 um pitch
+     - 1,315
+     - 4,035
+     - 3.1
+   * - Die
+     - 1,350
+     - 4,050
+     - 3.0
+
+The core sits centred in the die, 370 um from the east and west edges and
+491 um from the north and south edges. The wider north and south margins hold
+the supply connections from the end pads to the core ring.
+``scripts/check_floorplan.py`` holds a database to this outline. It fails on
+an aspect outside 2.85 to 3.15, a die smaller than the core or pad ring needs
+or more than 20 um larger, and a margin that leaves no room for the two
+rings.
 
 SRAM columns and bands
 ----------------------
@@ -859,7 +901,7 @@ so that every band starts on a row, which gives 42.34 um.
 
    band pitch         = ceil((596.48 + 40) / 3.78) x 3.78 = 638.82 um
    SRAM column height = 4 x 596.48 + 3 x 42.34            = 2,513 um
-   end region         = (3,300 - 2,513) / 2               =   393 um (104 rows)
+   end region         = (3,066 - 2,513) / 2               =   276 um (73 rows)
 
 .. list-table::
    :header-rows: 1
@@ -869,33 +911,33 @@ so that every band starts on a row, which gives 42.34 um.
      - y (um)
      - Contents
    * - South end
-     - 0 to 393
+     - 0 to 276
      - BIST controller and test control
    * - Band 0
-     - 393 to 990
+     - 276 to 872
      - SRAMs of channels 0 (west) and 1 (east), their channel logic beside
        the pins, the x2 merge of the pair
    * - Bands 0 and 1 boundary
-     - 990 to 1,032
+     - 872 to 915
      - x4 merge of channels 0 to 3
    * - Band 1
-     - 1,032 to 1,628
+     - 915 to 1,511
      - Channels 2 and 3, as in band 0
    * - Mid-height
-     - 1,628 to 1,671
+     - 1,511 to 1,554
      - Link receiver, elastic buffer, Benes network and clock divider on the
        west side of the strip, link transmitter on its east side
    * - Band 2
-     - 1,671 to 2,267
+     - 1,554 to 2,150
      - Channels 4 and 5
    * - Bands 2 and 3 boundary
-     - 2,267 to 2,310
+     - 2,150 to 2,192
      - x4 merge of channels 4 to 7
    * - Band 3
-     - 2,310 to 2,906
+     - 2,192 to 2,789
      - Channels 6 and 7
    * - North end
-     - 2,906 to 3,300
+     - 2,789 to 3,066
      - SPI slave and registers
 
 The y ranges of the boundaries and of mid-height are the column gaps, which
@@ -932,15 +974,15 @@ Until power is measured, the grid is sized for an estimate. Eight SRAM reads
 of about 38 pJ per beat give 21 mW, and the logic at 137.5 MHz about 25 mW.
 The sum of 45 mW is taken as 80 mW for margin. With feeds at both ends and at
 mid-height, a north-south run of TopMetal1 carries a uniform load over
-1,650 um between feeds, and its worst drop is r i L\ :sup:`2` / 8 at the
+1,533 um between feeds, and its worst drop is r i L\ :sup:`2` / 8 at the
 middle. Allowing that run 10 mV of the 17 mV gives the TopMetal1 width.
 
 .. code-block:: text
 
    rail current          = 80 mW / 1.08 V                  = 74 mA
-   load per um           = 74 mA / 3,300 um                = 22.4 uA/um
-   resistance for 10 mV  = 10 mV x 8 / (22.4 uA x 1,650^2)  = 1.3 mohm/um
-   TopMetal1 width       = 21 mohm/sq / 1.3 mohm/um         = 16 um per rail
+   load per um           = 74 mA / 3,066 um                = 24.1 uA/um
+   resistance for 10 mV  = 10 mV x 8 / (24.1 uA x 1,533^2)  = 1.4 mohm/um
+   TopMetal1 width       = 21 mohm/sq / 1.4 mohm/um         = 15 um per rail
    pad current at 1.25x  = 1.25 x 74 mA / 6                 = 15.4 mA
 
 .. list-table::

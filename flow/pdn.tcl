@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # 1.08 V, against a drop limit of 1.6% of 1.08 V, or 17 mV.
 #
 # The pads feed the core ring at both ends and at mid-height, so the worst
-# point of the north-south run lies 825 um from a feed. Its drop is
-# r * i * L^2 / 8 with i = 74 mA / 3,300 um and L = 1,650 um, so 10 mV of the
-# budget allows 1.3 mohm per um, or 16 um of TopMetal1 at 21 mohm per square
+# point of the north-south run lies 767 um from a feed. Its drop is
+# r * i * L^2 / 8 with i = 74 mA / 3,066 um and L = 1,533 um, so 10 mV of the
+# budget allows 1.4 mohm per um, or 15 um of TopMetal1 at 21 mohm per square
 # on each rail. At least seven straps of 5 um per rail give 35 um and 4.6 mV.
 #
 # For current density, 1.25 times peak power gives 15.4 mA per pad. At 70%

@@ -26,20 +26,23 @@ set report_dir $flow_dir/reports
 
 # Die and core
 # A pad edge needs 70 um of seal-ring offset, a 70 um bond pad and a 180 um
-# pad, 320 um in all. The ring alone needs 2 x 320 + 40 x 80 = 3,840 um of
-# height for 40 pads and 2 x 320 + 8 x 80 = 1,280 um of width for 8 pads.
-# The core holds about 0.50 mm2 of cells and 8 x 596.48 x 118.78 = 0.567 mm2
-# of SRAM, so 53% utilization asks for 1.067 / 0.53 = 2.01 mm2, taken as
-# 610 um by 3,300 um for the two SRAM columns. With 50 um left between the
-# pads and the core for the core ring, the die is 610 + 2 x 370 = 1,350 um
-# wide and 3,300 + 2 x 375 = 4,050 um high, larger than the ring needs.
-# The core corners sit on the site grid (0.48 um) and on whole rows (3.78 um).
+# pad, 320 um in all. At an 85 um pitch, which leaves a 5 um I/O filler
+# between pads, the ring needs 2 x 320 + 39 x 85 + 80 = 4,035 um of height
+# for 40 pads and 2 x 320 + 7 x 85 + 80 = 1,315 um of width for 8 pads.
+# The routed chip of the first full pass used 49.2% of a 610.08 by 3,299.94
+# um core, or 0.991 mm2 of cells and SRAMs. At 53% that asks for 1.870 mm2,
+# 610.08 um wide for the two SRAM columns and 811 rows (3,065.58 um) high.
+# With 370 um east and west and 375 um north and south for the pads and the
+# core ring, that core needs a die of 1,350 by 3,816 um. The ring's height
+# wins, so the die is 1,350 by 4,050 um (3.0 to 1), and the core is centred
+# in it. The core corners sit on the site grid (0.48 um) and on whole rows
+# (3.78 um).
 set die_width 1350.0
 set die_height 4050.0
 set core_x 370.08
-set core_y 374.22
+set core_y 491.40
 set core_width 610.08
-set core_height 3299.94
+set core_height 3065.58
 
 # Pad ring
 set io_length 180.0
@@ -86,7 +89,7 @@ set pads_south {
 
 # SRAM columns
 # Bands of 596.48 um with gaps of 40 um, rounded up to whole rows (42.34 um),
-# take 2,513 um and leave about 393 um at each end of the core for the north
+# take 2,513 um and leave about 276 um at each end of the core for the north
 # and south regions.
 set sram_column_gap 40.0
 set sram_pin_halo 8.0

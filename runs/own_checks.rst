@@ -20,6 +20,9 @@ Flow gate, unconnected supply            the SRAM grid left out                 
 ``scripts/check_floorplan.py``           two west pads swapped, channel 3's SRAM turned to    exit 1, "2 passed, 4 failed"
                                          R90 and one scan input cut
 ``scripts/check_floorplan.py``           the global-placement database, before legalization   exit 1, 368 cells in keep-outs
+``scripts/check_floorplan.py``           the power-grid database of run ``route_freeze``      exit 1, "aspect 3.26 is outside 2.85 to
+                                         with its die made 4,400 um high                      3.15" and "die height 4400.00 um exceeds
+                                                                                              the 4035.00 um needed by more than 20 um"
 Assertion ``sram_mode_change_idle``      ``A_BIST_EN`` raised in the first cycle of BIST      bench run ``test=bist`` fails on the
                                          entry                                                assertion
 =======================================  ===================================================  ==========================================

@@ -34,6 +34,10 @@ SUPPLY_PADS = {
 OUTPUT_PORTS = {"edge_clk", "bist_done", "bist_fail"}
 
 PLANNED_UTILIZATION = 53.0
+ASPECT_RANGE = (2.85, 3.15)
+PAD_RING_DEPTH = 320.0
+CORE_RING_MARGIN = 50.0
+DIE_SLACK = 20.0
 SIGNAL_TOP_LAYER = "Metal5"
 CHAINS = 16
 SHIFT_PINS = {"test_mode": 1, "scan_en": 1, "rst_n": 1}
@@ -110,6 +114,46 @@ if cell_area == 0:
     fail("no standard cells are placed")
 if utilization > PLANNED_UTILIZATION:
     fail(f"utilization {utilization:.1f}% exceeds the planned {PLANNED_UTILIZATION:.0f}%")
+
+# Die outline against the core and the pad ring
+# The die must hold the core with the pad ring and core ring around it and
+# the pads of each side at their pitch, and be no larger than the greater of
+# the two, within the rounding of the outline.
+begin("die outline")
+die = block.getDieArea()
+die_width = microns(die.dx())
+die_height = microns(die.dy())
+aspect = die_height / die_width
+pitch = float(setting("pad_pitch"))
+pad_width = float(setting("pad_width"))
+ring_width = 2 * PAD_RING_DEPTH + (len(NORTH) - 1) * pitch + pad_width
+ring_height = 2 * PAD_RING_DEPTH + (len(WEST) - 1) * pitch + pad_width
+core_die_width = microns(core.dx()) + 2 * (PAD_RING_DEPTH + CORE_RING_MARGIN)
+core_die_height = microns(core.dy()) + 2 * (PAD_RING_DEPTH + CORE_RING_MARGIN)
+need_width = max(ring_width, core_die_width)
+need_height = max(ring_height, core_die_height)
+report(
+    f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.2f}; "
+    f"pad ring needs {ring_width:.0f} x {ring_height:.0f} um, "
+    f"core needs {core_die_width:.2f} x {core_die_height:.2f} um"
+)
+if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+    fail(f"aspect {aspect:.2f} is outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+for label, have, need in (("width", die_width, need_width), ("height", die_height, need_height)):
+    if have < need - 1.0:
+        fail(f"die {label} {have:.2f} um is below the {need:.2f} um that the core and pad ring need")
+    elif have > need + DIE_SLACK:
+        fail(f"die {label} {have:.2f} um exceeds the {need:.2f} um needed by more than {DIE_SLACK:.0f} um")
+margins = {
+    "west": microns(core.xMin() - die.xMin()),
+    "east": microns(die.xMax() - core.xMax()),
+    "south": microns(core.yMin() - die.yMin()),
+    "north": microns(die.yMax() - core.yMax()),
+}
+for side, margin in margins.items():
+    if margin < PAD_RING_DEPTH + CORE_RING_MARGIN - 1.0:
+        fail(f"{side} margin of {margin:.2f} um leaves no room for the pad ring and core ring")
+report("core margins " + ", ".join(f"{side} {margin:.2f} um" for side, margin in margins.items()))
 
 # SRAM columns
 begin("SRAM placement")

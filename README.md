@@ -23,7 +23,7 @@ The design is not signed off. The RTL, the reference model, the testbench and th
 | Latency, elastic-buffer read to edge-link register | at most 14 core cycles | 10 in x1, x2 and x4 | `scripts/check_latency` |
 | Placed size | about 31,000 cells | 25,344 cells after routing, fillers aside | `route_second` |
 | Core utilization | 53% | 49.2% after routing | `route_second` |
-| Scan | 16 chains of about equal length | 16 chains of 114 to 264 flip-flops | bench run `test=scan`, `scripts/check_floorplan.py` |
+| Scan | 16 chains of about equal length | 16 chains of 116 to 264 flip-flops | bench run `test=scan`, `scripts/check_floorplan.py` |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.7% of branches | CI `make test-signoff` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 95% | CI `make test-signoff` |
 | Static IR drop at peak power | 1.6% per core rail | not measured | |
