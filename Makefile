@@ -275,3 +275,34 @@ CURRENT_DIR ?= build/signoff/ir/ir
 
 check-current:
 	scripts/check_current_density $(CURRENT_ODB) $(CURRENT_DIR)
+
+# Final netlist, written by the finishing stage
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# Full sign-off of the final chip and the project's own checks
+# Each step runs even when an earlier one fails, so that one run lists every
+# miss, and the last line counts them.
+SIGNOFF_DIR ?= build/signoff/lough_pmx
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+.PHONY: signoff
+
+signoff: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
+	@passed=0; failed=0; \
+	for step in \
+	    "signoff run signoff/lough_pmx.toml --out $(SIGNOFF_DIR) -j $(THREADS)" \
+	    "scripts/sim_scan $(FINAL_NETLIST)" \
+	    "scripts/sim_bist $(FINAL_NETLIST)" \
+	    "scripts/sim_reset_xcheck $(FINAL_NETLIST)" \
+	    "scripts/check_current_density $(FLOW_DIR)/6_final.odb $(SIGNOFF_DIR)/ir" \
+	    "openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/6_final.odb" \
+	    "scripts/check_latency"; do \
+	  echo "signoff: $$step"; \
+	  if $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "signoff: failed: $$step"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

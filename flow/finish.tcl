@@ -32,6 +32,10 @@ puts "finish: $cells standard cells, $fillers filler cells"
 write_stage 6_final
 write_def $flow_dir/6_final.def
 
+# Write the final netlist for simulation and hand-off
+write_verilog $flow_dir/6_final.v.partial
+file rename -force $flow_dir/6_final.v.partial $flow_dir/6_final.v
+
 # Draw the final layout
 exec klayout -zz -r flow/picture.py -rd def_file=$flow_dir/6_final.def \
   -rd png_file=$report_dir/6_final.png >@ stdout 2>@ stderr

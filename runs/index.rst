@@ -20,6 +20,7 @@ route_first             detailed    (none)    (none)    (none)    0         0   
                         route
 route_second            detailed    -1.072    -34.4     -1.518    0         0       417,700
                         route
+route_freeze            sign-off    -1.589    -6.32     -0.226    0         4       421,039
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -27,4 +28,10 @@ and that of the later runs is global routing's. The DRC counts are the
 detailed router's own markers. The slack of ``route_second`` is after
 extraction, with both corners in one session, and the cell area is that of
 ``cts_first``, since routing adds only antenna diodes and fillers. No run has
-been checked by the kit's DRC deck yet.
+been checked by the kit's DRC deck before ``route_freeze``.
+
+From ``route_freeze`` on, the figures are sign-off's: setup and hold are the
+worst of every mode and corner after extraction, TNS is that of func at the
+slow corner, the DRC count is the kit's deck (density rules only), and the
+cell area is that of the final database, fillers aside. Its sign-off run is
+in ``route_freeze``.

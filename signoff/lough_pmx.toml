@@ -66,6 +66,52 @@ modes = ["shift"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 7.3]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.frame_toggle", "u_core.u_spi.req_toggle_reg", "u_core.u_regs.ack_toggle_reg"]
+reason = "the elastic buffer's Gray write pointer and frame toggle into clk, and the SPI request and acknowledge toggles, each through a pmx_sync of two flip-flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers pass rst_n straight through, so the tester drives every reset and clock gate from the pad"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI domain takes rst_n without a synchronizer, because spi_sck runs only during a transfer; the release is timed as recovery against the first spi_sck edge, which comes 100 ns or more after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts at once and is released through a pmx_reset_sync in clk, pat_clk and clk_half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx.buffer", "u_core.u_link_rx.frame_index"]
+reason = "elastic-buffer entries and the frame's entry index, held since their write and read only once the synchronized Gray pointer or frame toggle shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_command", "u_core.u_spi.req_address", "u_core.u_spi.req_data"]
+reason = "the held SPI command, address and data, taken into clk only on a change of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.word"]
+reason = "the held response word, loaded into the SPI shift register only after the synchronized acknowledge toggle has changed"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["u_core.*u_lockup*"]
+reason = "each lockup latch holds scan data for half a cycle where a chain passes from one clock tree to another"
+
 # Lockup latches
 [[mutants.keep]]
 module = "pmx_lockup"
