@@ -145,7 +145,7 @@ test-flow: $(FLOW_DIR)/3_2_place.odb
 # Stages after placement
 .PHONY: cts hold grt route gds timing
 cts: $(FLOW_DIR)/4_1_cts.odb
-hold: $(FLOW_DIR)/4_4_hold_shift.odb
+hold: $(FLOW_DIR)/4_5_hold_shift_fast.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
@@ -163,7 +163,7 @@ $(STAMPS)/cts: flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_2_plac
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,flow/cts.tcl)
 
-# Hold repair, one functional corner a session, then shift
+# Hold repair, one corner a session: func and shift at slow, then at fast
 $(STAMPS)/hold_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
 	$(call stamp,hold_slow THREADS=$(THREADS))
 
@@ -171,22 +171,29 @@ $(FLOW_DIR)/4_2_hold_slow.odb: export HOLD_STEP := slow
 $(FLOW_DIR)/4_2_hold_slow.odb: $(STAMPS)/hold_slow
 	$(call run_stage,flow/hold.tcl)
 
-$(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_2_hold_slow.odb FORCE
-	$(call stamp,hold_fast THREADS=$(THREADS))
+$(STAMPS)/hold_shift_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_2_hold_slow.odb FORCE
+	$(call stamp,hold_shift_slow THREADS=$(THREADS))
 
-$(FLOW_DIR)/4_3_hold_fast.odb: export HOLD_STEP := fast
-$(FLOW_DIR)/4_3_hold_fast.odb: $(STAMPS)/hold_fast
+$(FLOW_DIR)/4_3_hold_shift_slow.odb: export HOLD_STEP := shift_slow
+$(FLOW_DIR)/4_3_hold_shift_slow.odb: $(STAMPS)/hold_shift_slow
 	$(call run_stage,flow/hold.tcl)
 
-$(STAMPS)/hold_shift: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_3_hold_fast.odb FORCE
-	$(call stamp,hold_shift THREADS=$(THREADS))
+$(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_3_hold_shift_slow.odb FORCE
+	$(call stamp,hold_fast THREADS=$(THREADS))
 
-$(FLOW_DIR)/4_4_hold_shift.odb: export HOLD_STEP := shift
-$(FLOW_DIR)/4_4_hold_shift.odb: $(STAMPS)/hold_shift
+$(FLOW_DIR)/4_4_hold_fast.odb: export HOLD_STEP := fast
+$(FLOW_DIR)/4_4_hold_fast.odb: $(STAMPS)/hold_fast
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_shift_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_4_hold_fast.odb FORCE
+	$(call stamp,hold_shift_fast THREADS=$(THREADS))
+
+$(FLOW_DIR)/4_5_hold_shift_fast.odb: export HOLD_STEP := shift_fast
+$(FLOW_DIR)/4_5_hold_shift_fast.odb: $(STAMPS)/hold_shift_fast
 	$(call run_stage,flow/hold.tcl)
 
 # Global route and antenna repair
-$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_4_hold_shift.odb FORCE
+$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_5_hold_shift_fast.odb FORCE
 	$(call stamp,grt THREADS=$(THREADS))
 
 $(FLOW_DIR)/5_1_grt.odb: export ROUTE_STEP := global
@@ -221,7 +228,7 @@ $(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/5_
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call run_stage,flow/finish.tcl)
 
-# GDS with seal ring and metal fill
+# GDS with seal ring and fill
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_SCRIPTS := $(KLAYOUT_KIT)/tech/scripts
 STREAM_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
@@ -232,10 +239,13 @@ STREAM_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/sg13g2_io.gds \
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
 # The seal ring cell draws its w parameter upright, so the die's height goes
-# in as its width. Activ and GatPoly fill are left out, because the kit's
-# filler had not finished them after 25 minutes on this die, against three
-# minutes for the metals.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py $(STREAM_LEFS) $(STREAM_GDS)
+# in as its width. The kit's filler fills the metals. Activ and GatPoly are
+# filled by flow/fill.py, because the kit's filler had not finished them after
+# 25 minutes on this die.
+$(STAMPS)/gds: $(FLOW_DIR)/6_final.odb flow/stream.py flow/fill.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
+	$(call stamp,gds THREADS=$(THREADS))
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	@echo "make: streaming $(FLOW_DIR)/6_final.def"
 	@start=$$(date +%s); \
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_DIR)/6_final.def \
@@ -249,8 +259,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py $(STREAM_LEFS) $
 	  -rd input=$(FLOW_DIR)/6_1_stream.gds -rd output=$(FLOW_DIR)/6_2_seal.gds \
 	  2>&1 | sed '/Box.destroy/d' | tee $(LOGS)/6_2_seal.log; \
 	echo "make: filling metal"; \
-	$(KIT_KLAYOUT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$@.partial.gds \
+	$(KIT_KLAYOUT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(FLOW_DIR)/6_3_metal.gds \
 	  -rd no_activ $(FLOW_DIR)/6_2_seal.gds 2>&1 | tee $(LOGS)/6_3_fill.log; \
+	echo "make: filling Activ and GatPoly"; \
+	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(FLOW_DIR)/6_3_metal.gds \
+	  -rd output=$@.partial.gds -rd threads=$(THREADS) 2>&1 | tee $(LOGS)/6_4_activ.log; \
 	mv $@.partial.gds $@; \
 	echo "make: $(notdir $@) written in $$(( $$(date +%s) - start )) s"
 

@@ -42,6 +42,9 @@ set_input_delay -clock spi_sck -min 0.0 [get_ports rst_n]
 # BIST result
 set_output_delay -clock clk -max 0.0 [get_ports {bist_done bist_fail}]
 set_output_delay -clock clk -min 0.0 [get_ports {bist_done bist_fail}]
+# Give the BIST result pins two core periods, because each is a sticky level that never changes in consecutive cycles, as the testbench asserts. The pad alone takes about 3.5 ns into the board's 5 pF.
+set_multicycle_path -setup 2 -to [get_ports {bist_done bist_fail}]
+set_multicycle_path -hold 1 -to [get_ports {bist_done bist_fail}]
 
 # Pattern link to core
 # Bound the Gray pointer, the frame toggle and the buffer entries they qualify to one core period, and drop hold, since pat_clk has no fixed phase to clk.

@@ -244,3 +244,14 @@ reload the timing sets, because the run leaves every SRAM word at zero. Keep
 the request edge of the first SRAM write as far after the fall of
 ``bist_en`` as the specification requires in section Memory BIST, because
 an earlier one may be dropped.
+
+Layout views
+============
+
+``make gds`` writes ``build/flow/6_final.gds``, the whole die of 1,350 um by
+4,050 um with the kit's seal ring, the kit's metal fill and Activ and GatPoly
+fill. The fill is drawn on datatype 22 of each layer, so you can tell it from
+the design's shapes. The final netlist is ``build/flow/6_final.v``, written
+from the same database, and the extracted parasitics of the routed chip are
+``build/flow/5_2_route.spef``. Sign-off extracts its own parasitics for every
+corner.

@@ -739,7 +739,9 @@ can start before ``bist_en`` falls, as long as its request edge comes late
 enough.
 
 ``bist_done`` and ``bist_fail`` are cleared when a run starts and by
-``rst_n``, and hold after ``bist_en`` falls. If ``bist_en`` falls before the
+``rst_n``, and hold after ``bist_en`` falls. Each holds a new value for at
+least two core cycles, which the testbench checks in every run, so the
+pins are timed over two core periods. If ``bist_en`` falls before the
 run ends, the exit sequence runs at once, both stay 0 and the SRAM contents
 are undefined. After a complete run every SRAM word is zero, which is a
 timing set of format NRZ with all edge times 0, so you reload the timing
@@ -1066,6 +1068,10 @@ corners. Port budgets count against the clock at its pin.
    * - SPI out
      - 22 ns against ``spi_sck``, launched on the rising edge
      - 27.78 ns
+   * - BIST result out
+     - 0.0 ns against ``clk`` over two periods (14.544 ns), because
+       ``bist_done`` and ``bist_fail`` never change in consecutive cycles
+     - 14.32 ns for clock tree, clock-to-output, wire and the pad into 5 pF
    * - Crossings, ``bist_en``, ``rst_n``
      - ``set_max_delay -ignore_clock_latency`` of 7.272 ns with
        ``set_false_path -hold``
@@ -1077,5 +1083,5 @@ corners. Port budgets count against the clock at its pin.
 
 Each output drives 5 pF and each input is driven as by ``sg13g2_buf_4``. The
 output pads' Liberty limit is 2.1 pF, so their outside pins are held to the
-range of the delay tables, which covers 5 pF. Slack figures are not measured
-yet.
+range of the delay tables, which covers 5 pF. The measured slack of each
+mode is in the run table.

@@ -6,38 +6,49 @@ source flow/corners.tcl
 set_thread_count $threads
 set step $::env(HOLD_STEP)
 
-# Pick the database, corners and constraints of the step
-# Functional hold is repaired one corner a session, slow first for the SRAM
-# inputs, then fast. Shift hold has no divided clock, so both corners load.
+# Pick the database, corner, constraints and margin of the step
+# Hold is repaired one corner a session, because with two corners loaded
+# clk_half takes the slow latency up to its divider at the fast corner too.
+# With 50 ps kept, extraction of the routed chip (run route_freeze) still
+# showed hold misses of up to 226 ps at the slow corner into clk_half and the
+# SRAM inputs, so the slow steps keep 250 ps. Their cells also cover the
+# fast corner's misses on those paths, while 250 ps at the fast corner asked
+# for about 2,500 hold cells, so the fast steps keep 50 ps.
 switch -- $step {
   slow {
     set input 4_1_cts
     set output 4_2_hold_slow
-    set corners slow
+    set corner slow
     set sdc constraints/func.sdc
+    set hold_margin 0.25
+  }
+  shift_slow {
+    set input 4_2_hold_slow
+    set output 4_3_hold_shift_slow
+    set corner slow
+    set sdc constraints/shift.sdc
+    set hold_margin 0.25
   }
   fast {
-    set input 4_2_hold_slow
-    set output 4_3_hold_fast
-    set corners fast
+    set input 4_3_hold_shift_slow
+    set output 4_4_hold_fast
+    set corner fast
     set sdc constraints/func.sdc
+    set hold_margin 0.05
   }
-  shift {
-    set input 4_3_hold_fast
-    set output 4_4_hold_shift
-    set corners {slow fast}
+  shift_fast {
+    set input 4_4_hold_fast
+    set output 4_5_hold_shift_fast
+    set corner fast
     set sdc constraints/shift.sdc
+    set hold_margin 0.05
   }
   default {
-    utl::error FLW 60 "HOLD_STEP must be slow, fast or shift, not $step"
+    utl::error FLW 60 "HOLD_STEP must be slow, shift_slow, fast or shift_fast, not $step"
   }
 }
 read_db $flow_dir/$input.odb
-if {[llength $corners] == 1} {
-  read_one_corner $corners
-} else {
-  read_corner_libraries
-}
+read_one_corner $corner
 
 # Read the constraints on the built tree
 set ::clock_tree_built 1
@@ -48,19 +59,19 @@ set_dont_use $dont_use
 set report $report_dir/$output.rpt
 file delete $report
 estimate_parasitics -placement
-report_corner_slack $report "Before repair" $corners
+report_corner_slack $report "Before repair" $corner
 
 # Repair the scan enable tree and the shift and capture paths
 # scan_en is free in shift mode, so its net and the capture paths between
 # the multiplexed clock trees are repaired here and not in the functional
 # steps.
-if {$step eq "shift"} {
+if {$step eq "shift_slow"} {
   repair_design
   repair_timing -setup
 }
 
-# Repair hold with 50 ps kept for the extracted wires
-repair_timing -hold -hold_margin 0.05
+# Repair hold
+repair_timing -hold -hold_margin $hold_margin
 
 # Recover setup at the slow corner without removing hold cells
 if {$step eq "slow"} {
@@ -75,7 +86,7 @@ check_supplies
 
 # Report timing after repair
 estimate_parasitics -placement
-report_corner_slack $report "After repair" $corners
+report_corner_slack $report "After repair" $corner
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   > $report_dir/${output}_paths.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \

@@ -10,12 +10,14 @@ source $rc_script
 set_dont_use $dont_use
 
 # Repair slew, capacitance and fanout
-# The functional constraints hold scan_en at 0, which hides its 3,100 loads
-# from repair_design, so the case analysis is lifted while it runs.
+# The functional constraints hold the test pins at 0, which hides the 3,100
+# loads of scan_en and the wide nets of test_mode and bist_en from
+# repair_design, so the case analysis is lifted while it runs.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+set test_pins [get_ports {scan_en test_mode bist_en}]
+unset_case_analysis $test_pins
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_pins
 
 # Repair setup on the placed wires
 # The edge-link pads load their drivers with about 1 ns of slew, which the pad

@@ -8,7 +8,7 @@ set step $::env(ROUTE_STEP)
 
 # Read the previous stage with its constraints
 if {$step eq "global"} {
-  read_db $flow_dir/4_4_hold_shift.odb
+  read_db $flow_dir/4_5_hold_shift_fast.odb
 } elseif {$step eq "detail"} {
   read_db $flow_dir/5_1_grt.odb
 } else {
@@ -65,21 +65,45 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.1
 
-  # Route globally and read the overflow
+  # Route globally and stop on any overflow
+  proc route_without_overflow {title args} {
+    utl::teeStringBegin
+    global_route -verbose {*}$args
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
+      utl::error FLW 51 "global_route printed no total overflow ($title)"
+    }
+    set file [open $::report a]
+    puts $file "$title overflow $overflow (horizontal $horizontal, vertical $vertical)"
+    close $file
+    puts "grt: $title overflow $overflow"
+    if {$overflow != 0} {
+      utl::error FLW 52 "Global route overflows by $overflow ($title), see $::report_dir/5_1_congestion.rpt"
+    }
+  }
   pin_access
-  utl::teeStringBegin
-  global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
-  set log [utl::teeStringEnd]
-  if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
-    utl::error FLW 51 "global_route printed no total overflow"
-  }
-  set file [open $report w]
-  puts $file "Global route overflow $overflow (horizontal $horizontal, vertical $vertical)"
-  close $file
-  puts "grt: overflow $overflow"
-  if {$overflow != 0} {
-    utl::error FLW 52 "Global route overflows by $overflow, see $report_dir/5_1_congestion.rpt"
-  }
+  route_without_overflow "Global route" -congestion_report_file $report_dir/5_1_congestion.rpt
+
+  # Repair slew, capacitance and setup on the global routes
+  # Extraction of the routed chip (run route_freeze) showed nets that the
+  # placement estimate had taken as short, such as the beat signal into the
+  # clock-gate enables, 1.6 ns slow, and SRAM outputs at three times their
+  # load limit. Repair sees the routes here, and the nets that legalization
+  # moves are routed again.
+  estimate_parasitics -global_routing
+  set test_pins [get_ports {scan_en test_mode bist_en}]
+  unset_case_analysis $test_pins
+  repair_design
+  set_case_analysis 0 $test_pins
+  global_route -start_incremental
+  detailed_placement
+  route_without_overflow "Design repair" -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -sequence "sizeup,swap,buffer"
+  global_route -start_incremental
+  detailed_placement
+  route_without_overflow "Setup repair" -end_incremental
+  check_placement -verbose
 
   # Repair antennas on the global routes
   repair_antennas sg13g2_antennanp -iterations 5

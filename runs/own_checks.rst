@@ -23,6 +23,10 @@ Flow gate, unconnected supply            the SRAM grid left out                 
 ``scripts/check_floorplan.py``           the power-grid database of run ``route_freeze``      exit 1, "aspect 3.26 is outside 2.85 to
                                          with its die made 4,400 um high                      3.15" and "die height 4400.00 um exceeds
                                                                                               the 4035.00 um needed by more than 20 um"
+Bench check of the BIST result pins      ``bist_fail`` inverted in every cycle of the BIST    bench runs ``test=bist`` and
+                                         controller's done state                              ``test=bist_fault`` fail, "bist_fail,
+                                                                                              bist_done changed in two consecutive
+                                                                                              cycles"
 Assertion ``sram_mode_change_idle``      ``A_BIST_EN`` raised in the first cycle of BIST      bench run ``test=bist`` fails on the
                                          entry                                                assertion
 =======================================  ===================================================  ==========================================
