@@ -21,6 +21,7 @@ route_first             detailed    (none)    (none)    (none)    0         0   
 route_second            detailed    -1.072    -34.4     -1.518    0         0       417,700
                         route
 route_freeze            sign-off    -1.589    -6.32     -0.226    0         4       421,039
+route_grt_repair        sign-off    -1.204    -6.10     -0.061    0         0       422,474
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -32,6 +33,5 @@ been checked by the kit's DRC deck before ``route_freeze``.
 
 From ``route_freeze`` on, the figures are sign-off's: setup and hold are the
 worst of every mode and corner after extraction, TNS is that of func at the
-slow corner, the DRC count is the kit's deck (density rules only), and the
-cell area is that of the final database, fillers aside. Its sign-off run is
-in ``route_freeze``.
+slow corner, the DRC count is the kit's deck, and the cell area is that of
+the final database, fillers aside. Each record gives its sign-off run.
