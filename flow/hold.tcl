@@ -61,6 +61,14 @@ file delete $report
 estimate_parasitics -placement
 report_corner_slack $report "Before repair" $corner
 
+# Ask 0.1 ns more hold at the scan inputs
+# Their capture registers sit behind the test multiplexers' subtrees, whose
+# routed clock wires made the fast corner 0.11 ns worse than this estimate in
+# run route_grt_repair. The sign-off constraints keep their own budget.
+if {$step eq "shift_fast"} {
+  set_input_delay -clock clk -min -0.1 [get_ports {pat_data[*]}]
+}
+
 # Repair the scan enable tree and the shift and capture paths
 # scan_en is free in shift mode, so its net and the capture paths between
 # the multiplexed clock trees are repaired here and not in the functional

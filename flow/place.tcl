@@ -13,10 +13,13 @@ set_dont_use $dont_use
 # The functional constraints hold the test pins at 0, which hides the 3,100
 # loads of scan_en and the wide nets of test_mode and bist_en from
 # repair_design, so the case analysis is lifted while it runs.
+# Slew and capacitance keep 20% in hand, because sign-off's slow corner
+# takes 1.12 times the extracted capacitance, and run route_grt_repair still
+# had 117 outputs over their limit after extraction.
 estimate_parasitics -placement
 set test_pins [get_ports {scan_en test_mode bist_en}]
 unset_case_analysis $test_pins
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_pins
 
 # Repair setup on the placed wires

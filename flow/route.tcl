@@ -90,10 +90,12 @@ if {$step eq "global"} {
   # clock-gate enables, 1.6 ns slow, and SRAM outputs at three times their
   # load limit. Repair sees the routes here, and the nets that legalization
   # moves are routed again.
+  # Slew and capacitance keep 20% in hand for sign-off's maximum RC, as in
+  # placement.
   estimate_parasitics -global_routing
   set test_pins [get_ports {scan_en test_mode bist_en}]
   unset_case_analysis $test_pins
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
   global_route -start_incremental
   detailed_placement
