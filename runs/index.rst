@@ -22,6 +22,7 @@ route_second            detailed    -1.072    -34.4     -1.518    0         0   
                         route
 route_freeze            sign-off    -1.589    -6.32     -0.226    0         4       421,039
 route_grt_repair        sign-off    -1.204    -6.10     -0.061    0         0       422,474
+route_margins           sign-off    -1.294    -8.02     -0.077    0         0       426,121
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
