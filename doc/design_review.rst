@@ -122,17 +122,21 @@ low one only erodes a margin.
      - ``A_BM`` and ``A_BIST_BM`` are tied high, each SRAM is clocked about
        0.5 ns ahead of its registers, and the remaining hold cells are
        counted in the area.
-     - Sign-off hold in mode func at the slow and fast corners at the SRAM
-       pins, and the hold-cell count in the run table, both waiting for the
-       clock tree
+     - Sign-off hold in mode func at the slow and fast corners, met at the
+       SRAM pins in run ``route_grt_repair``, and missed by 2 ps or less at
+       two SRAM address inputs at the fast corner in run ``route_margins``,
+       with the hold-cell counts in their records
    * - R10
      - The planned registers and cells come to 0.50 mm\ :sup:`2` rather
        than 0.45 mm\ :sup:`2`, which put the planned core at 55.6%.
      - Low
      - A die of about 1,350 um by 4,050 um with a core of about 610 um by
-       3,300 um is carried until the area is measured at RTL freeze.
+       3,300 um was carried until RTL freeze. The measured area then gave a
+       core of 610.08 um by 3,065.58 um at 53%, inside the same die, which
+       the pad ring sets.
      - ``scripts/check_floorplan.py`` at first placement: 46.8% (run
-       ``place_edge_registers``). The RTL-freeze figure is still open
+       ``place_edge_registers``), and on the final database 52.9% (run
+       ``route_margins``)
    * - R11
      - A strobe that overran into a slot holding its own strobe was dropped
        with no sign, so a compare was lost.

@@ -57,7 +57,8 @@ there by 0.44 ns::
                     -1.2944   slack (VIOLATED)
 
 The func hold misses are again from ``u_merge_1.code_q`` into the
-edge-link registers on ``clk_half``. The buffers that repair inserts on the
+edge-link registers on ``clk_half``, with two SRAM address inputs missing by
+2 ps or less at the fast corner. The buffers that repair inserts on the
 global routes come after the hold sessions, so hold is no longer repaired on
 the final netlist. The clock slew is at the same ``clk_half`` synchronizer.
 

@@ -16,7 +16,7 @@ The design is not signed off. The RTL is frozen, and the die (1,350 um by 4,050 
 |---|---|---|---|
 | Setup in func and bist at the slow corner | 7.272 ns | -1.294 ns, the beat signal into a clock-gate enable; -1.262 ns in the SPI read-back multiplexer | `route_margins` |
 | Setup in shift at the slow corner | 40 ns | +5.89 ns | `route_margins` |
-| Hold, every mode, slow, typical and fast | 0 ns | func -0.063 ns (slow), -0.077 ns (typical), -0.064 ns (fast) into the edge-link registers; shift -0.002 ns (fast) | `route_margins` |
+| Hold, every mode, slow, typical and fast | 0 ns | func -0.063 ns (slow), -0.077 ns (typical), -0.064 ns (fast) into the edge-link registers; -0.002 ns (fast) at two SRAM address inputs, in func and shift | `route_margins` |
 | Clocks | slew 150 ps, port registers within 1.2 ns in shift | 192.9 ps at one synchronizer, 1.126 ns | `route_margins` |
 | Slew, capacitance, fanout | Liberty's and the SDC's | 36 slew and 48 capacitance misses at the slow corner | `route_margins` |
 | SRAM clock lead over its registers | about 0.5 ns | 0.45 to 0.57 ns after the tree | `route_margins` |
