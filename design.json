@@ -11,6 +11,7 @@
     "rtl/pmx_deskew.sv",
     "rtl/pmx_mbist_collar.sv",
     "rtl/pmx_channel.sv",
+    "rtl/pmx_read_band.sv",
     "rtl/pmx_benes.sv",
     "rtl/pmx_merge.sv",
     "rtl/pmx_link_rx.sv",

@@ -4,7 +4,9 @@ Lough-PMX design review
 
 This table keeps the faults found by working concrete cases through the
 architecture of Lough-PMX before design work (R1 to R10) and through the
-Lough-PMX specification (R11 to R14). Each row gives the failing case, its
+Lough-PMX specification (R11 to R14), logic that a mutant run showed to
+serve no function (R15), and faults found in the RTL change after the freeze
+(R16 to R18). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. A later change to the architecture is reviewed the same way and adds
 rows. A row stays in the table after its fix lands, and its cover must keep
@@ -181,3 +183,70 @@ low one only erodes a margin.
      - Bench run ``test=spi_reset``: ``rst_n`` pulses for 100 ns after 8
        data bits of a 48-bit SRAM load with SCK running, and the rest of the
        frame is ignored
+   * - R15
+     - Two mutants of ``pmx_merge`` survived every bench run. One inverted a
+       position bit of a strobe on edge 0, the other made the test for two
+       or more strobes in a channel's carried events find none. No format
+       puts a strobe on edge 0, and a symbol produces at most one strobe, so
+       neither a channel's own events nor its carried events can hold two
+       strobes. The logic served no function.
+     - Low
+     - The merge takes strobes from edges 1 and up, takes the one strobe of
+       a set without ordering it, and has no ``several_strobes`` field. A
+       collision is an own strobe and a carried strobe in one slot. Only a
+       scan load can put a strobe on edge 0 or a second strobe into the
+       event registers. The strobe test has also lost its term
+       ``action[1:0] != 3``, because the format map never produces action
+       7, so bit 2 alone marks a strobe.
+     - Model cases ``test_x4_strobe_collision`` and
+       ``test_x1_strobe_collision_across_beats``. Bench runs ``test=x1`` and
+       ``test=x2``, which read and clear the collision bits, and the mutant
+       check of sign-off (``runs/mutants.rst``)
+   * - R16
+     - The SPI read-back stage of the change still selected the result in
+       one cycle by the register block's channel number, the band's word by
+       ``channel[2:1]`` and the done bit by ``channel``. In run
+       ``route_margins`` the failing leg of the read-back path was that
+       select from ``u_regs.channel``, which fans out across the core, so
+       the band stage left the miss in place.
+     - Medium
+     - Each band registers a done bit and its read data already qualified
+       by it, zero unless a channel of the band finished. The register
+       block takes the OR of the four done bits and of the four words, with
+       no select by channel. Only the addressed channel can finish while a
+       request waits. A read dropped at BIST entry can still finish in its
+       channel after the acknowledge and is ignored, because nothing waits.
+     - Bench runs ``test=spi`` and ``test=bist``, which write and read back
+       SRAM words over SPI. Sign-off setup at the slow corner on the next
+       routed database, not yet run
+   * - R17
+     - The change added 187 flip-flops and 9,588 um\ :sup:`2` to the
+       synthesized cell area of the frozen RTL (2,290,412 um\ :sup:`2`,
+       buffers and ties aside), which took the planned 53% core utilization
+       of the fixed core to about 53.4%.
+     - Low
+     - The dead logic of R18 is taken out, and R16 drops the select by
+       channel. Synthesis with ``flow/synth.tcl`` now gives
+       2,280,583 um\ :sup:`2` and 3,289 flip-flops, against
+       2,300,000 um\ :sup:`2` and 3,325 before the fix and 3,138 flip-flops
+       in the frozen RTL, so the change ends 9,829 um\ :sup:`2` below the
+       frozen area.
+     - Synthesis log of ``flow/synth.tcl``. Utilization in sign-off and in
+       ``scripts/check_floorplan.py`` on the next routed database, not yet
+       run
+   * - R18
+     - No format drives on edge 3 (specification, section Format map), and
+       strobes are no longer ordered, so the order bits of every merge slot
+       against edge 3 (``order_q[k][5:3]``, 24 flip-flops and 24
+       comparators in the two merges) had no reader that any format
+       reaches. Edge 0 never strobes, so bit 2 of its action in each
+       channel's event register (8 flip-flops) was always 0.
+     - Low
+     - The merge orders and selects drives on edges 0 to 2 only, three
+       order bits per slot, and gathers strobes from edges 1 to 3. Each
+       channel holds two action bits for edge 0. Both follow ``EDGES``, and
+       the RTL elaborates with ``EDGES`` = 3, 4 and 5. The chain lengths
+       change with them (specification, section Scan).
+     - Bench runs ``test=x1``, ``test=x2``, ``test=modes`` and
+       ``test=workload``, the chain lengths of bench run ``test=scan``, and
+       the mutant check of sign-off (``runs/mutants.rst``)

@@ -228,6 +228,36 @@ as its address, and carries one 48-bit timing set. Every write is a whole
 word. The frames and the word layout are in the specification, sections SPI
 protocol and Vectors and timing sets.
 
+Access timing
+=============
+
+The core performs an SPI request and toggles ``ack_toggle`` a fixed number of
+``clk`` edges after the request toggle reaches it. Edge 1 is the first
+``clk`` edge at which the first stage of the request synchronizer holds the
+new ``req_toggle``. It comes within 3 core periods of the request SCK edge
+at the pins, so the last column bounds the acknowledge at the pins, clock
+tree latencies aside.
+
+===============================================  ===========================  ================================
+Request                                          ``ack_toggle`` changes at    Core periods after the request
+                                                 edge                         SCK edge, at most
+===============================================  ===========================  ================================
+Register read or write                           4                            6
+SRAM read or write                               9 or 10                      12 (87.3 ns)
+SRAM access with ``bist_active`` set before      4, dropped                   6
+edge 4
+SRAM access that ``bist_active`` reaches while   5 to 9, at the edge after    11
+it waits                                         ``bist_active`` is set,
+                                                 dropped
+===============================================  ===========================  ================================
+
+An SRAM access takes edge 9 or 10 according to the phase of ``beat`` at
+edge 4, and includes one cycle in the read-back stage of the channel's band.
+An access that finishes at the edge where it would be dropped completes
+normally. A dropped read returns 0 and a dropped write is lost. A read at
+20 MHz gets its acknowledge in time for SCK edge 24 with more than 150 ns to
+spare. The derivation is in the specification, section SPI protocol.
+
 Where requests meet
 ===================
 

@@ -37,6 +37,9 @@ with a valid bit.
        and shares its SRAM between traffic, SPI access and BIST.
    * - ``pmx_sram`` (eight)
      - Wraps one ``RM_IHPSG13_1P_256x48_c2_bm_bist``.
+   * - ``pmx_read_band`` (four)
+     - Registers the result of an SPI access to either channel of its band,
+       beside the two channels, and zero while neither has finished.
    * - ``pmx_format_map``
      - Maps format and symbol to one action per edge.
    * - ``pmx_deskew``
@@ -46,6 +49,7 @@ with a valid bit.
    * - ``pmx_link_tx``
      - Holds the clock divider and the edge-link output registers on
        ``clk_half``, which are also the last flip-flops of the scan chains.
+       Sends the divider's next phase to the units that keep a copy of it.
    * - ``pmx_spi``
      - Shifts SPI frames on ``spi_sck``, decodes them and hands requests to
        the core.
@@ -402,6 +406,18 @@ sticky bit ``STATUS.collision[c]`` of the channel c that owns the slot. In x2
 and x4 that is the channel whose slot follows, in the lane, the slot of the
 overrunning strobe.
 
+A symbol produces at most one strobe, and never on edge 0, so the own events
+of a channel and the events that it carries into the next slot hold at most
+one strobe each. The merge relies on this. It takes strobes from edges 1 and
+up only, and a collision is exactly an own strobe and a carried strobe in
+one slot.
+
+The merge relies on the format map in two more ways. No format drives on
+edge 3, so only the drives of edges 0 to 2 are put in order, and a channel
+holds two action bits for edge 0, which never strobes. The strobe actions
+(SL, SH and SM) are the only actions with bit 2 set, so that bit alone marks
+a strobe.
+
 You avoid collisions by keeping every strobe inside its own slot. For every
 compare edge in a channel's timing sets, the edge time plus that channel's
 offset must stay below 2\ :sup:`TIME_BITS` (2,048 time units with four
@@ -428,7 +444,7 @@ Edge  Register                                                 Module
 4     (none, the symbol and SRAM output registers hold)        ``pmx_channel``
 5     Deskew register (action, overrun and position per edge,  ``pmx_channel``
       after the format map and the deskew adders)
-6     Order of each pair of edges within a channel             ``pmx_merge``
+6     Order of each pair of drive edges (0 to 2) in a channel  ``pmx_merge``
 7     Latest own and overrun events per channel, predecessor   ``pmx_merge``
       select by mode, register of carried events
 8     Own against carried comparison, collision                ``pmx_merge``
@@ -444,9 +460,54 @@ The symbol, SRAM output and deskew registers of a channel and the merge
 registers load once per beat, at odd edges, through a clock gate. A write to
 the Benes controls between edges 1 and 2 reloads Benes stage A, so a stage
 that loaded in every cycle would see its input change within a vector. The
-signal ``beat`` is high in the core cycle that ends at an even edge. During
-BIST the SRAM output register loads in every cycle, because the BIST collar
-compares its contents with the expected word.
+signal ``beat`` is high in the core cycle that ends at an even edge, which is
+the cycle in which the divider flip-flop ``div_q`` of ``pmx_link_tx`` is 0.
+During BIST the SRAM output register loads in every cycle, because the BIST
+collar compares its contents with the expected word.
+
+The divider does not drive ``beat`` itself. Every channel, both merges and
+the link receiver keep their own copy of the divider's phase, a flip-flop
+``phase_q`` that loads ``phase_next`` (the inverse of ``div_q``, which is the
+divider's next state) in every cycle. It is reset by the core reset to 0, as
+the divider is, and each unit forms ``beat`` as the inverse of its own
+``phase_q``. Every copy equals ``div_q`` from the first ``clk`` edge after
+``scan_en`` falls. In the capture cycle after a shift the copies still hold
+shifted values and can differ from ``div_q``, and that first edge heals them.
+The assertion ``phase_copies_match`` in ``pmx_core`` checks all eleven
+copies against ``div_q`` in every other cycle outside reset and test mode.
+
+The reason is the clock-gate enables. An enable is timed to the early clock
+of its gate, and one divider output that reached the gates of all eight
+channels across most of the core missed setup by 1.29 ns after extraction
+(run ``route_margins``). With the copies, the wire across the core ends on
+the data pin of ``phase_q`` with a whole cycle. Each copy's loads are all
+inside its own module, so timing-driven placement puts it beside them, which
+keeps the path from ``phase_q`` to an enable short. The link receiver keeps a
+copy too, so that the divider's load stays at the copies and the clock
+multiplexer, whose input slew sets the source slew of ``clk_half`` (``div_q``
+drove 0.2 pF with a 1.23 ns slew in run ``route_margins``). The copies add
+one flip-flop to each of the eleven units and leave the latency unchanged.
+
+A few single-cycle paths still cross the core into clock-gate enables. They
+are ordinary timed paths with no exception, and sign-off checks them like
+every other path.
+
+.. list-table:: Paths across the core into clock-gate enables
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - From
+     - Into
+     - Setup slack, run ``route_margins``
+   * - Read flag of ``pmx_regs`` (``sram_write``)
+     - Read-data gate of each channel
+     - +1.78 ns
+   * - ``sram_bist_en`` of ``pmx_mbist``
+     - Word gate of each channel
+     - +1.04 ns
+   * - ``core_rst_n``, through the ``|| !rst_n`` enable term
+     - Every gate that also opens in reset
+     - +0.56 ns
 
 Mode and Benes controls are sampled at edge 1 and travel with the vector, so
 no vector mixes an old and a new value. The offsets are used as they stand at
@@ -475,7 +536,9 @@ Clock          Source                       Period (ns)        Contents
 
 The divider flip-flop in ``pmx_link_tx`` resets to 0 and toggles on every
 ``clk`` edge from the release of the core reset. Frame alignment never
-changes its phase. A vector is read in the first core cycle of each
+changes its phase. The channels, the merges and the link receiver see that
+phase through a registered copy of their own, as section Pipeline and
+latency describes. A vector is read in the first core cycle of each
 ``clk_half`` period, so the output register loads on the first ``clk_half``
 edge after the slot codes are ready, in every mode.
 
@@ -588,7 +651,8 @@ contents as they are. The contents are undefined after power-up.
    * - ``CONTROL.datapath_reset``
      - Actions in the pipeline, merge loop (drive off), carried events.
        Vectors are read and dropped, and every nibble of ``edge_data`` is 0.
-     - Link receiver and its alignment
+     - Link receiver and its alignment, SPI access to the registers and
+       SRAMs
      - The first vector read after the write of 0 takes effect is processed
        normally.
    * - ``spi_cs_n`` high
@@ -684,11 +748,68 @@ address and data until the next request. The core synchronizes the toggle,
 takes the held word, performs the access and toggles ``ack_toggle`` with
 ``resp_data`` held. The slave synchronizes ``ack_toggle`` through two SCK
 flip-flops. At edge 24 it loads the MISO shift register with ``resp_data`` if
-the acknowledge has arrived, and shifts zeros otherwise. At 20 MHz the core
-has six SCK periods (300 ns) from the read request to its acknowledge, and a
-read returns data at that rate or slower. A write, to a register or to an
-SRAM word, takes effect in the core within 12 core cycles after its request
-edge.
+the acknowledge has arrived, and shifts zeros otherwise. A write, to a
+register or to an SRAM word, takes effect in the core within 12 core cycles
+after its request edge.
+
+In the core, ``clk`` edges of an access are counted from edge 1, the first
+edge at which the first stage of the request synchronizer holds the new
+toggle.
+
+.. list-table:: Request to acknowledge in the core
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Access
+     - ``ack_toggle`` changes at edge
+     - Steps
+   * - Register read or write
+     - 4
+     - Synchronized toggle at edge 2, request registered at edge 3, register
+       read or written at edge 4
+   * - SRAM read or write
+     - 9 or 10
+     - Wait and request to the channel from edge 4. The channel takes it at
+       the end of the next cycle in which ``beat`` is high (edge 5 or 6),
+       the SRAM runs at the next edge, and the channel pulses ``spi_done``
+       with its read data registered one edge later. The band's
+       ``pmx_read_band`` registers both at the following edge (8 or 9), and
+       the register block loads ``resp_data`` from it and acknowledges at
+       the edge after that.
+
+The SRAM access takes edge 9 or 10 depending on the phase of ``beat`` at
+edge 4. The read-back stage adds one cycle to it, because the selection of
+one channel's result out of eight, across the core and in one cycle, missed
+setup by 1.26 ns after extraction (run ``route_margins``). Each band
+registers, beside its two channels, a done bit and the read data of the
+channel that finished, or zero when neither did. The register block takes
+the OR of the four done bits as the finish and the OR of the four words as
+the result, so no signal is selected by the channel number. Only one SRAM
+request is outstanding at a time, and only the addressed channel can finish
+while it waits, so the stage needs no arbitration. The zero words rely on the
+reset state, because a band's data register loads only with a result and in
+the cycle after it. A scan shift can leave a nonzero word in a band whose
+done bit is 0, so you pulse ``rst_n`` after scan before you read an SRAM
+over SPI.
+
+An SRAM access that is dropped at BIST entry (section Memory BIST) can
+still finish in its channel, when the channel took it before ``bist_active``
+withdrew the request. Its done bit then reaches the register block up to two
+core cycles after the acknowledge. No request waits at that time, because
+the next one comes at least 16 SCK periods later, so the register block
+ignores that result.
+
+The read budget holds with a wide margin. The request toggle reaches the
+first stage of its synchronizer within two core periods of the request edge
+(the crossing bound and the wait for the next edge), or three when that stage
+misses it. The acknowledge of an SRAM read therefore toggles at most 12 core
+periods (87.3 ns) after the request edge and reaches the slave's synchronizer
+within the crossing bound, 94.5 ns after the request edge. The slave needs it
+there by SCK edge 22, six SCK periods (300 ns) after the request edge at
+20 MHz, and by edge 21 (250 ns) if the synchronizer's first stage misses it.
+That leaves 205 ns, or 155 ns in the worst case, for the clock tree latencies
+that the crossing bounds leave out. A read at 20 MHz returns its data, and so
+does every slower one.
 
 Memory BIST
 ===========
@@ -730,13 +851,23 @@ and the functional clocks running. ``bist_en`` is synchronized into ``clk``.
 The first SRAM access over SPI after BIST must have its request edge 50 ns
 or more after ``bist_en`` falls. The core checks a request against
 ``bist_active`` at the fourth ``clk`` edge after the request toggle reaches
-its synchronizer, and drops the request if ``bist_active`` is still set. From
+its synchronizer, and drops the request if ``bist_active`` is still set.
+The SPI read-back stage comes after that check and leaves it at edge 4, so it
+does not change this rule. From
 the two edge counts, the access needs 4 core cycles (29.1 ns) after the fall,
 5 (36.4 ns) when the ``bist_en`` synchronizer misses the fall, and 6
 (43.6 ns) when the ``bist_en`` path also takes the whole crossing bound of
 one core period. The 50 ns leave 6.4 ns beyond that worst case. A write frame
 can start before ``bist_en`` falls, as long as its request edge comes late
 enough.
+
+At BIST entry, an SRAM access that is still waiting for its result is
+dropped when ``bist_active`` is set two or more edges before its acknowledge
+would come. Its acknowledge comes at most 12 core cycles after the request
+edge, and ``bist_active`` is set more than two core cycles after
+``bist_en`` rises, so an access is performed whenever its request edge comes
+9 core cycles or more before ``bist_en`` rises. The Lough-PMX interface
+document asks for 12.
 
 ``bist_done`` and ``bist_fail`` are cleared when a run starts and by
 ``rst_n``, and hold after ``bist_en`` falls. Each holds a new value for at
@@ -784,26 +915,28 @@ setup and hold.
 =====  ==================  ===================  ================
 Chain  Scan in             Scan out             Flip-flops
 =====  ==================  ===================  ================
-0      ``pat_data[0]``     ``edge_data[0]``     197
-1      ``pat_data[1]``     ``edge_data[1]``     123
-2      ``pat_data[2]``     ``edge_data[2]``     191
+0      ``pat_data[0]``     ``edge_data[0]``     192
+1      ``pat_data[1]``     ``edge_data[1]``     172
+2      ``pat_data[2]``     ``edge_data[2]``     185
 3      ``pat_data[3]``     ``edge_data[3]``     159
-4      ``pat_data[4]``     ``edge_data[4]``     191
+4      ``pat_data[4]``     ``edge_data[4]``     185
 5      ``pat_data[5]``     ``edge_data[5]``     236
-6      ``pat_data[6]``     ``edge_data[6]``     191
-7      ``pat_data[7]``     ``edge_data[7]``     116
-8      ``pat_data[8]``     ``edge_data[8]``     197
+6      ``pat_data[6]``     ``edge_data[6]``     185
+7      ``pat_data[7]``     ``edge_data[7]``     165
+8      ``pat_data[8]``     ``edge_data[8]``     192
 9      ``pat_data[9]``     ``edge_data[9]``     264
-10     ``pat_data[10]``    ``edge_data[10]``    191
-11     ``pat_data[11]``    ``edge_data[11]``    228
-12     ``pat_data[12]``    ``edge_data[12]``    191
+10     ``pat_data[10]``    ``edge_data[10]``    234
+11     ``pat_data[11]``    ``edge_data[11]``    229
+12     ``pat_data[12]``    ``edge_data[12]``    185
 13     ``pat_data[13]``    ``edge_data[13]``    237
-14     ``pat_data[14]``    ``edge_data[14]``    191
+14     ``pat_data[14]``    ``edge_data[14]``    234
 15     ``pat_data[15]``    ``edge_data[15]``    235
 =====  ==================  ===================  ================
 
-The lengths are those of the RTL with ``EDGES`` = 4 (3,138 flip-flops, 196
-per chain on average), as the bench run ``scan`` measures them. Each chain
+The lengths are those of the RTL with ``EDGES`` = 4 (3,289 flip-flops, 206
+per chain on average), as the bench run ``scan`` measures them. The SPI
+read-back stage of band b (49 flip-flops) lies on a chain of its own band's
+channels, chain 1, 7, 10 or 14 for b = 0 to 3. Each chain
 ends on the edge-link output register of its ``edge_data`` bit, so no
 multiplexer sits between that register and its pad. A lockup latch sits
 where chains 5, 7, 9 and 13 change tree inside the core, and in front of the
@@ -817,6 +950,20 @@ The RTL is frozen at ``EDGES`` = 4 with the edge-link reset synchronizer on
 sign-off called for (run ``route_freeze``). The die and core below were fixed
 from that pass. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and its run record gives that reason.
+
+One change followed the freeze. Run ``route_margins`` missed setup by
+1.29 ns at the slow corner after extraction on two paths that cross most of
+the core in one cycle, from the clock divider to every channel's clock-gate
+enables and from every channel's SPI read data to the register block. The
+change gives each channel, merge and the link receiver its own copy of the
+divider phase (section Pipeline and latency) and adds a registered SPI
+read-back stage per band (section SPI protocol). It also takes out logic
+that no input reaches: the merge's strobe ordering, the order of each drive
+edge against edge 3 and each channel's action bit 2 of edge 0 (cases R15 and
+R18 of the Lough-PMX design review). Synthesis of the changed RTL with
+``flow/synth.tcl`` gives 2,280,583 um\ :sup:`2` of cells, pads and SRAMs
+(buffers and ties aside), 9,829 um\ :sup:`2` less than the frozen RTL (case
+R17). The die and core stay as fixed.
 
 Floorplan
 =========
@@ -961,7 +1108,9 @@ SRAM reach them through stacked vias.
 Each core rail has six pads. The four at the short ends feed the north and
 south sides of the ring, so most of the current flows north-south in
 TopMetal1 toward the middle of the core. The two pads at mid-height feed
-TopMetal2 straps across the full width.
+TopMetal2 straps across the full width. The bond pads of all six are shapes
+of the one pin of the VDD or VSS port, which the power grid stage finds by
+the pad cells' masters, so the static analysis feeds each rail at every pad.
 
 The specification's limits are a static drop within 2% of the supply on each
 core rail, and a current density within 70% of the DC limit in every strap,
@@ -970,7 +1119,49 @@ with power, so at peak power the drop limit is 1.6% (17 mV at 1.08 V) and
 the current limit is 56% of the DC limit. A via cut of Via1 to Via4 has
 20 ohm and carries 0.4 mA, which allows 0.224 mA at peak power, so the grid
 uses via arrays. Peak power is that of the sustained x4 workload with a new
-timing set in every vector.
+timing set in every vector, counted from ``FIGURE steady_start_ns`` to
+``FIGURE steady_end_ns`` of bench run ``test=workload``.
+
+The technology LEF gives each cut layer a single ``DCCURRENTDENSITY AVERAGE``
+value, with no ``CUTAREA`` table. The LEF standard reads that value in mA per
+square micron of cut, which would allow a 0.19 um Via2 cut 14 uA, while a
+minimum Metal2 wire (0.2 um at 2 mA/um) carries 0.4 mA. The SG13G2 Process
+Specification, section Maximum Current Densities, gives the same figures per
+via (0.4 mA for Via1 to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2), so
+the limit of a cut layer is read per cut. That document states its limits
+for 105 C, and they are used at the 125 C corner without derating.
+
+The kit states no DC limit for a pad, so the limit is taken from the pad
+cell's own metal in the kit's GDS. The supply enters at the bond pad on the
+cell's outer edge and must reach the TopMetal1 rail, where the core ring's
+straps land. The narrowest section of that path at the technology LEF's
+limits is the pad's limit, and a pad is held to 70% of it at 1.25 times peak
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 22 14
+
+   * - Pad
+     - Path to the TopMetal1 rail
+     - Narrowest section
+     - Limit
+   * - ``sg13g2_IOPadVdd``
+     - TopMetal2 plate, 65 um wide less two 5 um slots, into the TopMetal2
+       rail, then 224 TopVia2 cuts
+     - Plate, 54.99 um at 16 mA/um
+     - 880 mA
+   * - ``sg13g2_IOPadVss``
+     - Metal2 plate of three 18.47 um fingers, 4,218 Via2 cuts to the
+       Metal3 rail, one row of 92 Via3 cuts to Metal4, then 234 Via4 and
+       266 TopVia1 cuts
+     - Via3 row, 92 cuts at 0.4 mA
+     - 36.8 mA
+
+The Via3 row of the VSS pad is the weakest point. The pad ring's Metal3 rail
+can also pass current to the Via3 rows of the neighbouring cells, which this
+limit leaves out. ``scripts/check_current_density`` derives both limits from
+the GDS in the same way and fails when it cannot read the pad's metal.
 
 Until power is measured, the grid is sized for an estimate. Eight SRAM reads
 of about 38 pJ per beat give 21 mW, and the logic at 137.5 MHz about 25 mW.
@@ -1023,7 +1214,8 @@ middle. Allowing that run 10 mV of the 17 mV gives the TopMetal1 width.
      - Around the core
      - Joins the straps to the pads
 
-The measured power, the drop and the strap currents are not available yet.
+The measured power, drop and currents are given in the Lough-PMX power
+integrity document.
 
 Timing budgets
 ==============

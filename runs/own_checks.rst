@@ -29,4 +29,8 @@ Bench check of the BIST result pins      ``bist_fail`` inverted in every cycle o
                                                                                               cycles"
 Assertion ``sram_mode_change_idle``      ``A_BIST_EN`` raised in the first cycle of BIST      bench run ``test=bist`` fails on the
                                          entry                                                assertion
+Assertion ``phase_copies_match``         channel 3's divider phase copy fed ``~phase_next``   bench run ``test=x1`` fails, "[127000]
+                                         in ``pmx_core``                                      %Error: pmx_core.sv:307: Assertion
+                                                                                              failed in
+                                                                                              lough_pmx_tb.dut.u_core.phase_copies_match"
 =======================================  ===================================================  ==========================================
