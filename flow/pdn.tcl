@@ -111,4 +111,69 @@ pdngen
 global_connect
 check_supplies
 
+# Put the bond pad of every core supply pad on its port's one pin
+# The routing stage keeps a single pin per port, and sign-off feeds a supply
+# only at the bond pads inside that pin, so every VDD and VSS bond pad goes
+# into the pin that pdngen filled with the grid's straps. Supply ports may
+# carry several shapes in one pin without stopping the detailed router.
+set bond_pads {}
+set supply_pads {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "COVER" && [$inst findITerm pad] ne "NULL"} {
+    lappend bond_pads $inst
+  } elseif {[$master getName] in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    dict lappend supply_pads [$master getName] $inst
+  }
+}
+foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL" || ![dict exists $supply_pads $pad_master]} {
+    utl::error FLW 21 "Supply $net_name has no port or no $pad_master"
+  }
+  set net [$bterm getNet]
+
+  # Move every shape into the first pin
+  set pins [$bterm getBPins]
+  set pin [lindex $pins 0]
+  if {$pin eq ""} {
+    set pin [odb::dbBPin_create $bterm]
+  }
+  foreach other [lrange $pins 1 end] {
+    foreach box [$other getBoxes] {
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    odb::dbBPin_destroy $other
+  }
+  set shapes {}
+  foreach box [$pin getBoxes] {
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Add the bond pad in front of each supply pad
+  # The bond pad's pin covers the whole cell on every layer, so the
+  # instance's box is its TopMetal2 shape.
+  foreach pad [dict get $supply_pads $pad_master] {
+    set pad_box [$pad getBBox]
+    set bond {}
+    foreach candidate $bond_pads {
+      set box [$candidate getBBox]
+      if {[[$candidate findITerm pad] getNet] eq $net
+          && [$box xMin] <= [$pad_box xMax] && [$pad_box xMin] <= [$box xMax]
+          && [$box yMin] <= [$pad_box yMax] && [$pad_box yMin] <= [$box yMax]} {
+        set bond $box
+      }
+    }
+    if {$bond eq ""} {
+      utl::error FLW 22 "Supply pad [$pad getName] has no bond pad on $net_name"
+    }
+    set shape [list TopMetal2 [$bond xMin] [$bond yMin] [$bond xMax] [$bond yMax]]
+    if {$shape ni $shapes} {
+      odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] {*}[lrange $shape 1 end]
+    }
+  }
+  $pin setPlacementStatus FIRM
+  puts "pdn: $net_name pin on the bond pads of [llength [dict get $supply_pads $pad_master]] supply pads"
+}
+
 write_stage 2_2_pdn

@@ -37,6 +37,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Power over the sustained x4 traffic of the workload run, the peak case
+# The run loads the timing sets over SPI first, which would halve the average.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
