@@ -143,18 +143,22 @@ test-flow: $(FLOW_DIR)/3_2_place.odb
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/3_2_place.odb
 
 # Stages after placement
-.PHONY: cts hold grt route gds timing
+.PHONY: cts grt hold route eco gds timing
 cts: $(FLOW_DIR)/4_1_cts.odb
-hold: $(FLOW_DIR)/4_5_hold_shift_fast.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
-route: $(FLOW_DIR)/5_2_route.odb
+hold: $(FLOW_DIR)/5_5_hold_shift_fast.odb
+route: $(FLOW_DIR)/5_6_route.odb
+eco: $(FLOW_DIR)/6_1_eco.odb
 gds: $(FLOW_DIR)/6_final.gds
 
-# Fast views that the corner analysis reads
-FAST_VIEWS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+# Typical and fast views that the corner analysis reads
+CORNER_VIEWS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(FLOW_DIR)/views/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(FLOW_DIR)/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
-CORNER_COMMON := $(STAGE_COMMON) flow/corners.tcl $(FAST_VIEWS)
+CORNER_COMMON := $(STAGE_COMMON) flow/corners.tcl $(CORNER_VIEWS)
 
 # Clock tree and timing repair
 $(STAMPS)/cts: flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_2_place.odb FORCE
@@ -163,58 +167,65 @@ $(STAMPS)/cts: flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_2_plac
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,flow/cts.tcl)
 
-# Hold repair, one corner a session: func and shift at slow, then at fast
-$(STAMPS)/hold_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
-	$(call stamp,hold_slow THREADS=$(THREADS))
-
-$(FLOW_DIR)/4_2_hold_slow.odb: export HOLD_STEP := slow
-$(FLOW_DIR)/4_2_hold_slow.odb: $(STAMPS)/hold_slow
-	$(call run_stage,flow/hold.tcl)
-
-$(STAMPS)/hold_shift_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_2_hold_slow.odb FORCE
-	$(call stamp,hold_shift_slow THREADS=$(THREADS))
-
-$(FLOW_DIR)/4_3_hold_shift_slow.odb: export HOLD_STEP := shift_slow
-$(FLOW_DIR)/4_3_hold_shift_slow.odb: $(STAMPS)/hold_shift_slow
-	$(call run_stage,flow/hold.tcl)
-
-$(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_3_hold_shift_slow.odb FORCE
-	$(call stamp,hold_fast THREADS=$(THREADS))
-
-$(FLOW_DIR)/4_4_hold_fast.odb: export HOLD_STEP := fast
-$(FLOW_DIR)/4_4_hold_fast.odb: $(STAMPS)/hold_fast
-	$(call run_stage,flow/hold.tcl)
-
-$(STAMPS)/hold_shift_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_4_hold_fast.odb FORCE
-	$(call stamp,hold_shift_fast THREADS=$(THREADS))
-
-$(FLOW_DIR)/4_5_hold_shift_fast.odb: export HOLD_STEP := shift_fast
-$(FLOW_DIR)/4_5_hold_shift_fast.odb: $(STAMPS)/hold_shift_fast
-	$(call run_stage,flow/hold.tcl)
-
-# Global route and antenna repair
-$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_5_hold_shift_fast.odb FORCE
+# Global route with slew, capacitance, setup and antenna repair
+$(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
 	$(call stamp,grt THREADS=$(THREADS))
 
 $(FLOW_DIR)/5_1_grt.odb: export ROUTE_STEP := global
 $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,flow/route.tcl)
 
+# Hold repair on the global routes, one corner a session
+$(STAMPS)/hold_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call stamp,hold_slow THREADS=$(THREADS))
+
+$(FLOW_DIR)/5_2_hold_slow.odb: export HOLD_STEP := slow
+$(FLOW_DIR)/5_2_hold_slow.odb: $(STAMPS)/hold_slow
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_shift_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_hold_slow.odb FORCE
+	$(call stamp,hold_shift_slow THREADS=$(THREADS))
+
+$(FLOW_DIR)/5_3_hold_shift_slow.odb: export HOLD_STEP := shift_slow
+$(FLOW_DIR)/5_3_hold_shift_slow.odb: $(STAMPS)/hold_shift_slow
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_3_hold_shift_slow.odb FORCE
+	$(call stamp,hold_fast THREADS=$(THREADS))
+
+$(FLOW_DIR)/5_4_hold_fast.odb: export HOLD_STEP := fast
+$(FLOW_DIR)/5_4_hold_fast.odb: $(STAMPS)/hold_fast
+	$(call run_stage,flow/hold.tcl)
+
+$(STAMPS)/hold_shift_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_4_hold_fast.odb FORCE
+	$(call stamp,hold_shift_fast THREADS=$(THREADS))
+
+$(FLOW_DIR)/5_5_hold_shift_fast.odb: export HOLD_STEP := shift_fast
+$(FLOW_DIR)/5_5_hold_shift_fast.odb: $(STAMPS)/hold_shift_fast
+	$(call run_stage,flow/hold.tcl)
+
 # Filler cells and detailed route
-$(STAMPS)/route: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_grt.odb FORCE
+$(STAMPS)/route: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_5_hold_shift_fast.odb FORCE
 	$(call stamp,route THREADS=$(THREADS))
 
-$(FLOW_DIR)/5_2_route.odb: export ROUTE_STEP := detail
-$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
+$(FLOW_DIR)/5_6_route.odb: export ROUTE_STEP := detail
+$(FLOW_DIR)/5_6_route.odb: $(STAMPS)/route
 	$(call run_stage,flow/route.tcl)
 
+# Repair on the extracted routes and route the changes
+$(STAMPS)/eco: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_6_route.odb FORCE
+	$(call stamp,eco THREADS=$(THREADS))
+
+$(FLOW_DIR)/6_1_eco.odb: $(STAMPS)/eco
+	$(call run_stage,flow/eco.tcl)
+
 # Timing of each mode at each corner, one corner a session
-TIMING_STAGE ?= 5_2_route
+TIMING_STAGE ?= 6_1_eco
 timing: $(FLOW_DIR)/$(TIMING_STAGE).odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -f $(REPORTS)/timing_summary.rpt
 	@for mode in func shift bist; do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    REPORT_STAGE=$(TIMING_STAGE) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	      $(OPENROAD) -log $(LOGS)/timing_$${mode}_$${corner}.log flow/report.tcl > /dev/null; \
 	  done; \
@@ -222,7 +233,7 @@ timing: $(FLOW_DIR)/$(TIMING_STAGE).odb
 	@cat $(REPORTS)/timing_summary.rpt
 
 # Final database
-$(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/5_2_route.odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
 	$(call stamp,finish THREADS=$(THREADS))
 
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
@@ -283,7 +294,7 @@ sim-reset: $(NETLIST)
 # The currents come from the sign-off's ir check, which make does not run, so
 # a missing file fails the check instead of starting a build.
 CURRENT_ODB ?= $(FLOW_DIR)/6_final.odb
-CURRENT_DIR ?= build/signoff/ir/ir
+CURRENT_DIR ?= build/signoff/lough_pmx/ir
 .PHONY: check-current
 
 check-current:
@@ -319,3 +330,79 @@ signoff: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of the final database
+# The target reads the final database and sign-off's parasitics as they are
+# and builds neither, so a missing input stops it. HANDOFF_RUN names the run
+# in the generated files, and doc/pinout.rst is written again.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS := $(foreach view,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+  $(HANDOFF_DIR)/work/views/RM_IHPSG13_1P_256x48_c2_bm_bist_$(view).lib)
+HANDOFF_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+HANDOFF_FILES := gds/lough_pmx.gds netlist/lough_pmx.v netlist/lough_pmx_pg.v lef/lough_pmx.lef \
+  $(foreach mode,$(HANDOFF_MODES),sdc/lough_pmx_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),spef/lough_pmx_$(corner).spef lib/lough_pmx_$(corner).lib) \
+  pinout.rst
+HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(HANDOFF_DIR)/work/logs/$(1).log flow/handoff.tcl
+.PHONY: handoff
+
+# Copy the SRAM's views with the flow's load limit correction
+$(HANDOFF_DIR)/work/views/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+handoff: $(HANDOFF_VIEWS)
+	@if [ -z "$(HANDOFF_RUN)" ]; then \
+	  echo "handoff: name the run of the final database, as in make handoff HANDOFF_RUN=name"; \
+	  exit 1; \
+	fi
+	@missing=0; \
+	for input in $(HANDOFF_INPUTS); do \
+	  if [ ! -s $$input ]; then \
+	    echo "handoff: missing input $$input"; \
+	    missing=$$((missing + 1)); \
+	  fi; \
+	done; \
+	test $$missing -eq 0
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds netlist spef sdc lef lib work/sdc work/logs)
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+	@echo "handoff: copying the GDS of run $(HANDOFF_RUN)"
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/gds/lough_pmx.gds
+
+	@echo "handoff: writing the netlists and the abstract"
+	HANDOFF_STEP=netlist $(call HANDOFF_SESSION,netlist)
+# Stop when the database's netlist is not the one that the netlist
+# simulations and sign-off read
+	@cmp -s $(HANDOFF_DIR)/netlist/lough_pmx.v $(FLOW_DIR)/6_final.v || \
+	  { echo "handoff: the database's netlist differs from $(FLOW_DIR)/6_final.v"; exit 1; }
+
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(call HANDOFF_SESSION,sdc_$$mode); \
+	  python3 scripts/annotate_sdc.py --mode $$mode --constraints constraints/$$mode.sdc \
+	    --written $(HANDOFF_DIR)/work/sdc/$$mode.sdc --run $(HANDOFF_RUN) \
+	    --output $(HANDOFF_DIR)/sdc/lough_pmx_$$mode.sdc; \
+	  HANDOFF_STEP=check_sdc HANDOFF_MODE=$$mode $(call HANDOFF_SESSION,check_sdc_$$mode); \
+	done
+
+# One corner a session, because with several corners loaded a generated
+# clock takes the slow latency at the other corners too
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: copying sign-off's parasitics at $$corner"; \
+	  cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/lough_pmx_$$corner.spef; \
+	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(call HANDOFF_SESSION,model_$$corner); \
+	done
+
+	@echo "handoff: writing doc/pinout.rst"
+	openroad -python -no_init -no_splash -exit scripts/write_pinout.py --run $(HANDOFF_RUN) \
+	  $(FLOW_DIR)/6_final.odb doc/pinout.rst
+	cp doc/pinout.rst $(HANDOFF_DIR)/pinout.rst
+
+	@echo "handoff: views of run $(HANDOFF_RUN) in $(HANDOFF_DIR)"
+	@find $(HANDOFF_DIR) -path $(HANDOFF_DIR)/work -prune -o -type f -printf '  %-44P %12s bytes\n' | sort

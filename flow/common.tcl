@@ -79,3 +79,82 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Reserve routing capacity by layer
+# Metal2 and Metal3 carry most pin access, and keeping them light shortens
+# detailed routing. Adjustments of 0.65, 0.5 and 0.15 left an overflow of 60
+# where nets cross the SRAM columns on Metal3 to Metal5, and these pass.
+proc set_global_routing_rules {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# Route globally and stop on any overflow
+proc route_without_overflow {title args} {
+  utl::teeStringBegin
+  global_route -verbose {*}$args
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
+    utl::error FLW 51 "global_route printed no total overflow ($title)"
+  }
+  set file [open $::report a]
+  puts $file "$title overflow $overflow (horizontal $horizontal, vertical $vertical)"
+  close $file
+  puts "grt: $title overflow $overflow"
+  if {$overflow != 0} {
+    utl::error FLW 52 "Global route overflows by $overflow ($title)"
+  }
+}
+
+# Filler cells, without decaps
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Route in detail, then repair antennas in up to three rounds
+# Diodes need free sites, so the fillers come out for each round and go back
+# before the router runs again.
+proc route_in_detail {stage} {
+  set drc $::report_dir/${stage}_drc.rpt
+  detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    filler_placement $::fillers
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $drc -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $::report_dir/${stage}_antennas.rpt
+}
+
+# Count the router's markers and stop on any
+proc check_route_markers {stage} {
+  set drc $::report_dir/${stage}_drc.rpt
+  set markers 0
+  if {[file exists $drc]} {
+    set file [open $drc]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  set file [open $::report a]
+  puts $file "Detailed route markers $markers"
+  close $file
+  puts "route: $markers markers"
+  if {$markers > 0} {
+    utl::error FLW 53 "Detailed routing left $markers markers, see $drc"
+  }
+}
+
+# Extract the routed wires and read them at every corner
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}

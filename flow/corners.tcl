@@ -8,15 +8,23 @@ set fast_libs [list \
   $kit/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $flow_dir/views/${sram_master}_fast_1p32V_m55C.lib]
 
-# Read the slow and fast Liberty views as two corners
+# Typical views
+# The SRAM's typical and fast limits are tighter than its slow ones (A_BIST_WEN
+# 0.48 ns against 0.75 ns of slew), so repair reads every corner.
+set typ_libs [list \
+  $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $flow_dir/views/${sram_master}_typ_1p20V_25C.lib]
+
+# Read the slow, typical and fast Liberty views as three corners
 proc read_corner_libraries {} {
-  define_corners slow fast
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
+  define_corners slow typ fast
+  foreach corner {slow typ fast} {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
-  }
+  set ::corner_names {slow typ fast}
 }
 
 # Read the Liberty views of one corner alone
@@ -25,18 +33,17 @@ proc read_corner_libraries {} {
 # is repaired one corner a session.
 proc read_one_corner {corner} {
   define_corners $corner
-  if {$corner eq "slow"} {
-    set libs $::slow_libs
-  } else {
-    set libs $::fast_libs
-  }
-  foreach lib $libs {
+  foreach lib [set ::${corner}_libs] {
     read_liberty -corner $corner $lib
   }
+  set ::corner_names [list $corner]
 }
 
 # Write setup and hold slack of each corner to a report
-proc report_corner_slack {report title {corners {slow fast}}} {
+proc report_corner_slack {report title {corners {}}} {
+  if {$corners eq {}} {
+    set corners $::corner_names
+  }
   set file [open $report a]
   puts $file "$title"
   foreach corner $corners {

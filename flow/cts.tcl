@@ -165,6 +165,67 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
+# Return the mean slow-corner arrival of a list of clock pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Hang the edge-link subtree's test clock near the root
+# In shift mode the edge-link registers are clocked through the half-rate
+# multiplexer and the clk_half subtree, which hung from a clk leaf put them
+# about 1.1 ns after the other port registers (run route_margins, 1.2 ns
+# allowed). The multiplexer's test input takes the clk tap, the root net
+# included, that brings their mean arrival nearest to the mean of the clk
+# registers. The arrivals are read with test_mode at 1.
+set half_mux [sta::sta_to_db_inst [lindex [get_cells -hierarchical \
+  -filter "ref_name == sg13g2_mux2_1" *u_link_tx*u_clock_mux_half*] 0]]
+set test_iterm [$half_mux findITerm A1]
+set test_pin [get_pins [$half_mux getName]/A1]
+set edge_pins [all_registers -clock clk_half -clock_pins]
+set clock_pins [all_registers -clock clk -clock_pins]
+if {[llength $edge_pins] < 32} {
+  utl::error FLW 44 "Only [llength $edge_pins] registers found on clk_half"
+}
+set target [mean_arrival $clock_pins]
+set_case_analysis 1 [get_ports test_mode]
+set offset [expr {[mean_arrival $edge_pins] - [get_property $test_pin arrival_max_rise]}]
+set root_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set candidates {}
+foreach net [concat [list $root_net] [lmap tap $taps {lindex $tap 0}]] {
+  set driver [$net getFirstOutput]
+  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  if {[llength [$net getITerms]] <= 7} {
+    lappend candidates [list [expr {abs($arrival + $offset - $target)}] $net]
+  }
+}
+set best {}
+$test_iterm disconnect
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+  set net [lindex $candidate 1]
+  $test_iterm connect $net
+  estimate_parasitics -placement
+  set error [expr {abs([mean_arrival $edge_pins] - $target)}]
+  if {$best eq {} || $error < [lindex $best 0]} {
+    set best [list $error $net]
+  }
+  $test_iterm disconnect
+}
+lassign $best error net
+$test_iterm connect $net
+estimate_parasitics -placement
+set edge_arrival [mean_arrival $edge_pins]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "cts: edge-link test clock on %s, shift arrival %.3f ns against %.3f ns" \
+  [$net getName] $edge_arrival $target]
+set file [open $report a]
+puts $file [format "Edge-link test clock on %s, mean shift arrival %.3f ns, clk registers %.3f ns" \
+  [$net getName] $edge_arrival $target]
+close $file
+
 # Report the tree before repair
 report_corner_slack $report "Before repair"
 

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/6_1_eco.odb
 read_libraries
 set block [ord::get_db_block]
 

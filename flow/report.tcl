@@ -13,14 +13,7 @@ read_db $flow_dir/$stage.odb
 # With two corners in one session, a generated clock takes the slow latency
 # up to its divider at the fast corner too, which shows hold misses on
 # clk_half and edge_clk that do not exist.
-if {$corner eq "slow"} {
-  set libs $slow_libs
-} else {
-  set libs $fast_libs
-}
-foreach lib $libs {
-  read_liberty $lib
-}
+read_one_corner $corner
 set sdc constraints/$mode.sdc
 set ::clock_tree_built 1
 read_constraints

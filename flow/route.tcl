@@ -8,9 +8,9 @@ set step $::env(ROUTE_STEP)
 
 # Read the previous stage with its constraints
 if {$step eq "global"} {
-  read_db $flow_dir/4_5_hold_shift_fast.odb
+  read_db $flow_dir/4_1_cts.odb
 } elseif {$step eq "detail"} {
-  read_db $flow_dir/5_1_grt.odb
+  read_db $flow_dir/5_5_hold_shift_fast.odb
 } else {
   utl::error FLW 50 "ROUTE_STEP must be global or detail, not $step"
 }
@@ -20,7 +20,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_rules
 
 if {$step eq "global"} {
   set report $report_dir/5_1_grt.rpt
@@ -33,7 +33,7 @@ if {$step eq "global"} {
   # that no router adds wires to it.
   foreach bterm [[ord::get_db_block] getBTerms] {
     set pins [$bterm getBPins]
-    if {[llength $pins] < 2} {
+    if {[llength $pins] < 2 || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     set largest {}
@@ -56,31 +56,6 @@ if {$step eq "global"} {
     [$bterm getNet] setSpecial
   }
 
-  # Reserve routing capacity by layer
-  # Metal2 and Metal3 carry most pin access, and keeping them light shortens
-  # detailed routing. Adjustments of 0.65, 0.5 and 0.15 left an overflow of 60
-  # where nets cross the SRAM columns on Metal3 to Metal5, and these pass.
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.35
-  set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.1
-
-  # Route globally and stop on any overflow
-  proc route_without_overflow {title args} {
-    utl::teeStringBegin
-    global_route -verbose {*}$args
-    set log [utl::teeStringEnd]
-    if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical overflow]} {
-      utl::error FLW 51 "global_route printed no total overflow ($title)"
-    }
-    set file [open $::report a]
-    puts $file "$title overflow $overflow (horizontal $horizontal, vertical $vertical)"
-    close $file
-    puts "grt: $title overflow $overflow"
-    if {$overflow != 0} {
-      utl::error FLW 52 "Global route overflows by $overflow ($title), see $::report_dir/5_1_congestion.rpt"
-    }
-  }
   pin_access
   route_without_overflow "Global route" -congestion_report_file $report_dir/5_1_congestion.rpt
 
@@ -123,63 +98,27 @@ if {$step eq "global"} {
 
   write_stage 5_1_grt
 } else {
-  set report $report_dir/5_2_route.rpt
+  set report $report_dir/5_6_route.rpt
   file delete $report
 
   # Fill the rows
   # Decap cells are left out, because they break the kit's rule M1.b.
-  set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fillers
   check_placement -verbose
   global_connect
   check_supplies
 
-  # Route in detail
-  detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
-
-  # Repair antennas that the routes left
-  # Diodes need free sites, so the fillers come out for each round and go
-  # back before the router runs again.
-  set rounds 0
-  while {[check_antennas] > 0 && $rounds < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp
-    filler_placement $fillers
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
-    incr rounds
-  }
-  check_antennas -report_file $report_dir/5_2_antennas.rpt
-
-  # Count the router's markers
-  set markers 0
-  if {[file exists $report_dir/5_2_route_drc.rpt]} {
-    set file [open $report_dir/5_2_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-  set file [open $report w]
-  puts $file "Detailed route markers $markers"
-  close $file
-  puts "route: $markers markers"
-
-  write_stage 5_2_route
+  # Route in detail and repair antennas
+  route_in_detail 5_6_route
+  write_stage 5_6_route
 
   # Report timing on extracted wires
   # Extraction drops the router's patches, so it follows the write.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $flow_dir/5_2_route.spef
-  read_spef -corner slow $flow_dir/5_2_route.spef
-  read_spef -corner fast $flow_dir/5_2_route.spef
+  extract_corners $flow_dir/5_6_route.spef
   report_corner_slack $report "Extracted"
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    > $report_dir/5_2_setup.rpt
+    > $report_dir/5_6_setup.rpt
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
-    > $report_dir/5_2_hold.rpt
-  if {$markers > 0} {
-    utl::error FLW 53 "Detailed routing left $markers markers, see $report_dir/5_2_route_drc.rpt"
-  }
+    > $report_dir/5_6_hold.rpt
+  check_route_markers 5_6_route
 }

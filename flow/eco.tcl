@@ -1,0 +1,160 @@
+# Repair on the extracted routes
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count $threads
+read_db $flow_dir/5_6_route.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use
+set_global_routing_rules
+set block [ord::get_db_block]
+set report $report_dir/6_1_eco.rpt
+file delete $report
+
+# Read the extracted wires at every corner
+extract_corners $flow_dir/6_1_eco_routed.spef
+report_corner_slack $report "Extracted before repair"
+
+# Note each cell's master, place and nets
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# Open the routes for changes
+remove_fillers
+global_route -start_incremental
+
+# Split clock nets whose far pins see a slow edge
+# Sign-off holds every clock pin within 150 ps at the typical corner, about
+# 170 ps at the slow one, and in run route_margins a leaf wire of the clk_half
+# tree gave 193 ps. A buffer halfway to the slow pins of such a net halves
+# each wire.
+set clock_slew_limit 0.15
+set split 0
+foreach clock_pin [all_registers -clock_pins] {
+  set slew [get_property $clock_pin slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set net [get_nets -of_objects $clock_pin]
+  set slow_pins {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $load slew_max] > $clock_slew_limit} {
+      lappend slow_pins $load
+    }
+  }
+  if {$slow_pins eq {} || [lsearch -exact $slow_pins $clock_pin] < 0} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+  set count 1
+  foreach load $slow_pins {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr count
+  }
+  set x [ord::dbu_to_microns [expr {$x / $count}]]
+  set y [ord::dbu_to_microns [expr {$y / $count}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow_pins -location [list $x $y] \
+    -buffer_name clock_split_$split -net_name clock_split_net_$split
+  puts [format "eco: %d clock pins of %s from a buffer at (%.1f, %.1f), worst slew %.3f ns" \
+    [llength $slow_pins] [get_full_name $net] $x $y $slew]
+  incr split
+}
+puts "eco: $split clock nets split"
+
+# Repair slew and capacitance against every corner's limits
+# The test pins are free here too, as in placement.
+set test_pins [get_ports {scan_en test_mode bist_en}]
+unset_case_analysis $test_pins
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_pins
+
+# Repair setup at the slow corner
+repair_timing -setup -sequence "sizeup,swap,buffer"
+
+# Repair hold last, at every corner
+# With three corners loaded, clk_half and edge_clk take the slow latency up
+# to the divider at the fast corner too, which shows false hold misses of up
+# to 4.7 ns into the edge-link registers and edge_data (run route_margins).
+# Those endpoints are repaired one corner a session on the global routes, so
+# here their hold checks are left out.
+set_false_path -hold -to [get_clocks {clk_half edge_clk}]
+repair_timing -hold -hold_margin 0.05
+
+# Legalize only the new and changed cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] new or changed cells"
+
+# Take the wires off every net of a new, resized or moved cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+route_without_overflow "ECO" -end_incremental
+
+# Fill the rows and route the changes
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+route_in_detail 6_1_eco
+write_stage 6_1_eco
+
+# Report timing on the new extraction
+extract_corners $flow_dir/6_1_eco.spef
+report_corner_slack $report "Extracted after repair"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  > $report_dir/6_1_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  > $report_dir/6_1_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_1_electrical.rpt
+check_constraints $report_dir/6_1_check_setup.rpt
+check_route_markers 6_1_eco
