@@ -13,113 +13,27 @@ and is fixed at RTL freeze.
 Pinout
 ======
 
-Positions count from 0 at the south end of the west and east sides and at the
-west end of the north and south sides. Inputs, outputs and supplies use the
-I/O pads of the SG13G2 kit.
+Every pad, with its side, its position from the corner, the centre of its
+bond pad, its pad cell, its port and direction or its supply net, is listed
+in the Lough-PMX pinout. That document is generated from the final database
+by ``make handoff``, so it matches the GDS of the same run. Positions
+count from 0 at the south end of the west and east sides and at the west end
+of the north and south sides. Inputs, outputs and supplies use the I/O pads of
+the SG13G2 kit.
 
-=====  ========  =================  ================  ==========================
-Side   Position  Pin                Direction         Pad cell
-=====  ========  =================  ================  ==========================
-West   0         ``pat_data[0]``    In                ``sg13g2_IOPadIn``
-West   1         ``pat_data[1]``    In                ``sg13g2_IOPadIn``
-West   2         ``pat_data[2]``    In                ``sg13g2_IOPadIn``
-West   3         ``pat_data[3]``    In                ``sg13g2_IOPadIn``
-West   4         ``pat_data[4]``    In                ``sg13g2_IOPadIn``
-West   5         ``pat_data[5]``    In                ``sg13g2_IOPadIn``
-West   6         ``pat_data[6]``    In                ``sg13g2_IOPadIn``
-West   7         ``pat_data[7]``    In                ``sg13g2_IOPadIn``
-West   8         ``pat_data[8]``    In                ``sg13g2_IOPadIn``
-West   9         ``pat_data[9]``    In                ``sg13g2_IOPadIn``
-West   10        ``pat_data[10]``   In                ``sg13g2_IOPadIn``
-West   11        ``pat_data[11]``   In                ``sg13g2_IOPadIn``
-West   12        ``pat_data[12]``   In                ``sg13g2_IOPadIn``
-West   13        ``pat_data[13]``   In                ``sg13g2_IOPadIn``
-West   14        ``pat_data[14]``   In                ``sg13g2_IOPadIn``
-West   15        ``pat_data[15]``   In                ``sg13g2_IOPadIn``
-West   16        IOVSS              I/O ground        ``sg13g2_IOPadIOVss``
-West   17        ``pat_clk``        In                ``sg13g2_IOPadIn``
-West   18        VDD                Core supply       ``sg13g2_IOPadVdd``
-West   19        ``clk``            In                ``sg13g2_IOPadIn``
-West   20        ``rst_n``          In                ``sg13g2_IOPadIn``
-West   21        VSS                Core ground       ``sg13g2_IOPadVss``
-West   22        ``pat_frame``      In                ``sg13g2_IOPadIn``
-West   23        IOVDD              I/O supply        ``sg13g2_IOPadIOVdd``
-West   24        ``pat_data[16]``   In                ``sg13g2_IOPadIn``
-West   25        ``pat_data[17]``   In                ``sg13g2_IOPadIn``
-West   26        ``pat_data[18]``   In                ``sg13g2_IOPadIn``
-West   27        ``pat_data[19]``   In                ``sg13g2_IOPadIn``
-West   28        ``pat_data[20]``   In                ``sg13g2_IOPadIn``
-West   29        ``pat_data[21]``   In                ``sg13g2_IOPadIn``
-West   30        ``pat_data[22]``   In                ``sg13g2_IOPadIn``
-West   31        ``pat_data[23]``   In                ``sg13g2_IOPadIn``
-West   32        ``pat_data[24]``   In                ``sg13g2_IOPadIn``
-West   33        ``pat_data[25]``   In                ``sg13g2_IOPadIn``
-West   34        ``pat_data[26]``   In                ``sg13g2_IOPadIn``
-West   35        ``pat_data[27]``   In                ``sg13g2_IOPadIn``
-West   36        ``pat_data[28]``   In                ``sg13g2_IOPadIn``
-West   37        ``pat_data[29]``   In                ``sg13g2_IOPadIn``
-West   38        ``pat_data[30]``   In                ``sg13g2_IOPadIn``
-West   39        ``pat_data[31]``   In                ``sg13g2_IOPadIn``
-East   0         ``edge_data[0]``   Out               ``sg13g2_IOPadOut16mA``
-East   1         ``edge_data[1]``   Out               ``sg13g2_IOPadOut16mA``
-East   2         ``edge_data[2]``   Out               ``sg13g2_IOPadOut16mA``
-East   3         ``edge_data[3]``   Out               ``sg13g2_IOPadOut16mA``
-East   4         ``edge_data[4]``   Out               ``sg13g2_IOPadOut16mA``
-East   5         ``edge_data[5]``   Out               ``sg13g2_IOPadOut16mA``
-East   6         ``edge_data[6]``   Out               ``sg13g2_IOPadOut16mA``
-East   7         ``edge_data[7]``   Out               ``sg13g2_IOPadOut16mA``
-East   8         ``edge_data[8]``   Out               ``sg13g2_IOPadOut16mA``
-East   9         ``edge_data[9]``   Out               ``sg13g2_IOPadOut16mA``
-East   10        IOVDD              I/O supply        ``sg13g2_IOPadIOVdd``
-East   11        IOVSS              I/O ground        ``sg13g2_IOPadIOVss``
-East   12        ``edge_data[10]``  Out               ``sg13g2_IOPadOut16mA``
-East   13        ``edge_data[11]``  Out               ``sg13g2_IOPadOut16mA``
-East   14        ``edge_data[12]``  Out               ``sg13g2_IOPadOut16mA``
-East   15        ``edge_data[13]``  Out               ``sg13g2_IOPadOut16mA``
-East   16        ``edge_data[14]``  Out               ``sg13g2_IOPadOut16mA``
-East   17        ``edge_data[15]``  Out               ``sg13g2_IOPadOut16mA``
-East   18        ``edge_clk``       Out               ``sg13g2_IOPadOut16mA``
-East   19        VDD                Core supply       ``sg13g2_IOPadVdd``
-East   20        VSS                Core ground       ``sg13g2_IOPadVss``
-East   21        ``bist_done``      Out               ``sg13g2_IOPadOut16mA``
-East   22        ``edge_data[16]``  Out               ``sg13g2_IOPadOut16mA``
-East   23        ``edge_data[17]``  Out               ``sg13g2_IOPadOut16mA``
-East   24        ``edge_data[18]``  Out               ``sg13g2_IOPadOut16mA``
-East   25        ``edge_data[19]``  Out               ``sg13g2_IOPadOut16mA``
-East   26        ``edge_data[20]``  Out               ``sg13g2_IOPadOut16mA``
-East   27        ``edge_data[21]``  Out               ``sg13g2_IOPadOut16mA``
-East   28        IOVDD              I/O supply        ``sg13g2_IOPadIOVdd``
-East   29        IOVSS              I/O ground        ``sg13g2_IOPadIOVss``
-East   30        ``edge_data[22]``  Out               ``sg13g2_IOPadOut16mA``
-East   31        ``edge_data[23]``  Out               ``sg13g2_IOPadOut16mA``
-East   32        ``edge_data[24]``  Out               ``sg13g2_IOPadOut16mA``
-East   33        ``edge_data[25]``  Out               ``sg13g2_IOPadOut16mA``
-East   34        ``edge_data[26]``  Out               ``sg13g2_IOPadOut16mA``
-East   35        ``edge_data[27]``  Out               ``sg13g2_IOPadOut16mA``
-East   36        ``edge_data[28]``  Out               ``sg13g2_IOPadOut16mA``
-East   37        ``edge_data[29]``  Out               ``sg13g2_IOPadOut16mA``
-East   38        ``edge_data[30]``  Out               ``sg13g2_IOPadOut16mA``
-East   39        ``edge_data[31]``  Out               ``sg13g2_IOPadOut16mA``
-North  0         VDD                Core supply       ``sg13g2_IOPadVdd``
-North  1         VSS                Core ground       ``sg13g2_IOPadVss``
-North  2         ``spi_sck``        In                ``sg13g2_IOPadIn``
-North  3         ``spi_cs_n``       In                ``sg13g2_IOPadIn``
-North  4         ``spi_mosi``       In                ``sg13g2_IOPadIn``
-North  5         ``spi_miso``       Out, three-state  ``sg13g2_IOPadTriOut16mA``
-North  6         VSS                Core ground       ``sg13g2_IOPadVss``
-North  7         VDD                Core supply       ``sg13g2_IOPadVdd``
-South  0         VDD                Core supply       ``sg13g2_IOPadVdd``
-South  1         VSS                Core ground       ``sg13g2_IOPadVss``
-South  2         ``test_mode``      In                ``sg13g2_IOPadIn``
-South  3         ``scan_en``        In                ``sg13g2_IOPadIn``
-South  4         ``bist_en``        In                ``sg13g2_IOPadIn``
-South  5         ``bist_fail``      Out               ``sg13g2_IOPadOut16mA``
-South  6         VSS                Core ground       ``sg13g2_IOPadVss``
-South  7         VDD                Core supply       ``sg13g2_IOPadVdd``
-=====  ========  =================  ================  ==========================
+=====  ====  ==================================================
+Side   Pads  Signals
+=====  ====  ==================================================
+West   40    ``pat_data[31:0]``, ``pat_frame``, ``pat_clk``,
+             ``clk``, ``rst_n``
+East   40    ``edge_data[31:0]``, ``edge_clk``, ``bist_done``
+North  8     ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+South  8     ``test_mode``, ``scan_en``, ``bist_en``, ``bist_fail``
+=====  ====  ==================================================
 
 That is 78 signal pads and 18 supply pads. The kit's I/O fillers close the
-ring between the pads.
+ring between the pads. The supply pads, the share of the IR-drop limit and
+the power figures are given in section Supplies.
 
 Supplies
 ========
@@ -151,13 +65,17 @@ Clock           Direction  Frequency     Relationship
 ``edge_clk``    Out        68.75 MHz     ``clk`` divided by two in the chip
 ==============  =========  ============  ==================================
 
-Derive ``pat_clk`` and ``clk`` from one reference on the card. The chip
-tolerates any phase between them but no drift, as the specification explains
-in section Clocks, and a drift shows as a slip in STATUS. The sequencer
-forwards ``pat_clk`` with the pattern data. ``spi_sck`` runs only while
-``spi_cs_n`` is low. ``edge_clk`` starts after the reset is released, and its
-phase against ``clk`` is then fixed until the next reset. In scan only ``clk``
-runs, at 25 MHz.
+Derive ``pat_clk`` and ``clk`` from one reference on the card, so that
+``pat_clk`` runs at exactly half the frequency of ``clk``. The chip
+tolerates any phase between them but no difference in frequency, as the
+specification explains in section Clocks. Two free-running oscillators do
+not meet this. An offset of 100 ppm moves the elastic buffer's pointers by
+one entry every 10,000 beats (145 us), and after a few entries the receiver
+reports a slip in STATUS, drops vectors and waits for the next frame beat to
+align again. The sequencer forwards ``pat_clk`` with the pattern data.
+``spi_sck`` runs only while ``spi_cs_n`` is low. ``edge_clk`` starts after
+the reset is released, and its phase against ``clk`` is then fixed until the
+next reset. In scan only ``clk`` runs, at 25 MHz.
 
 Reset and start-up
 ==================
@@ -167,9 +85,14 @@ Reset and start-up
 #. Hold ``rst_n`` low for at least 100 ns once the supplies and clocks are
    stable, then release it. ``edge_clk`` starts within four ``clk`` cycles
    and ``edge_data`` stays 0.
+#. If you run memory BIST at start-up, run it now, before the timing sets
+   are loaded, because a complete run leaves every SRAM word at zero. Raise
+   ``bist_en``, wait for ``bist_done``, read ``bist_fail`` and lower
+   ``bist_en``, as section Test describes.
 #. Start the first SPI frame (``spi_cs_n`` falling) 100 ns or more after
-   ``rst_n`` rises. Load the timing sets of every channel, the offsets,
-   BENES, FRAME_LENGTH and CONTROL.
+   ``rst_n`` rises, and after BIST no earlier than section Test allows. Load
+   the timing sets of every channel, the offsets, BENES, FRAME_LENGTH and
+   CONTROL.
 #. Send as the first frame beat the beat that the chip captures on the
    fourth rising edge of ``pat_clk`` after ``rst_n`` rises, or a later one.
    The sequencer launches that beat after the third edge, within the input
@@ -184,11 +107,31 @@ cycles. The buffer's delay is fixed from alignment until the next alignment.
 Board load and drive
 ====================
 
-Every output drives up to 5 pF through a 16 mA pad, and every input is
-assumed to be driven with the strength of ``sg13g2_buf_4``. The output pad
-takes about 3.4 ns into 5 pF at the slow corner. ``edge_clk`` leaves through
-the same pad type as ``edge_data``, so you can route the edge link as a
-matched bus.
+Timing assumes 5 pF on every output and a driver with the strength of
+``sg13g2_buf_4`` on every input, in the constraints of every mode. Every
+output leaves through a 16 mA pad (``sg13g2_IOPadOut16mA``, or
+``sg13g2_IOPadTriOut16mA`` for ``spi_miso``).
+
+The 5 pF lie beyond the capacitance limit that the kit's Liberty gives for
+the pad pin of these cells, which is 2.1 pF at the slow corner, 4.2 pF at the
+typical corner and 6.5 pF at the fast corner. The pad's delay tables run from
+1 pF to 15 pF, so the delays at 5 pF are read inside the tables, and sign-off
+holds these pad pins to the tables' range instead of the limit. The pad takes
+about 3.4 ns into 5 pF at the slow corner, with an edge of about 2.1 ns.
+
+This has three consequences for the card.
+
+* The output timing holds for loads up to 5 pF. A heavier load is not
+  covered, so buffer a line on the card whose trace and receivers exceed
+  5 pF.
+* At the slow and typical corners 5 pF exceeds the limit that the kit sets
+  for the pad, so the kit gives no assurance of its edge rate and drive at
+  that load beyond the delay tables. Check the signal integrity of each
+  output on the card with the kit's transistor-level models of the pad.
+* ``edge_clk`` leaves through the same pad type as ``edge_data``, and the
+  pad delay cancels in the edge-link budget only when ``edge_clk`` and every
+  ``edge_data`` bit see the same load. Route the edge link as a matched bus
+  with equal loads.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low and is high impedance
 otherwise, so other SPI devices can share the line.
@@ -241,17 +184,147 @@ For memory BIST, keep the functional clocks running and raise ``bist_en``.
 ``bist_done`` rises when the run ends, and ``bist_fail`` then tells whether
 any SRAM failed. Both hold until the next run or reset. After BIST you must
 reload the timing sets, because the run leaves every SRAM word at zero. Keep
-the request edge of the first SRAM write as far after the fall of
+the request edge of the first SRAM access over SPI as far after the fall of
 ``bist_en`` as the specification requires in section Memory BIST, because
-an earlier one may be dropped.
+an earlier one may be dropped. The run's length is also given there.
 
-Layout views
-============
+The constraints of scan shift and memory BIST come with the hand-off views
+as modes ``shift`` and ``bist``, next to the functional mode ``func``.
 
-``make gds`` writes ``build/flow/6_final.gds``, the whole die of 1,350 um by
-4,050 um with the kit's seal ring, the kit's metal fill and Activ and GatPoly
-fill. The fill is drawn on datatype 22 of each layer, so you can tell it from
-the design's shapes. The final netlist is ``build/flow/6_final.v``, written
-from the same database, and the extracted parasitics of the routed chip are
-``build/flow/5_2_route.spef``. Sign-off extracts its own parasitics for every
-corner.
+Hand-off views
+==============
+
+``make handoff HANDOFF_RUN=name`` writes the views of the chip into
+``build/handoff``. It reads the final database (``build/flow/6_final.odb``)
+and the parasitics of the full sign-off run in ``build/signoff/lough_pmx``,
+and builds neither, so you run ``make signoff`` first. A missing input stops
+the target with a message. ``FLOW_DIR``, ``SIGNOFF_DIR`` and ``HANDOFF_DIR``
+point it at other folders. The views that you receive come from the final
+database of run |final_run|. The README gives the sign-off status of that
+run, and ``signoff/pending`` lists its open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - View
+     - File in ``build/handoff``
+     - Written by
+   * - Layout
+     - ``gds/lough_pmx.gds``
+     - A copy of ``build/flow/6_final.gds``, the file that sign-off's DRC
+       and LVS read
+   * - Netlist
+     - ``netlist/lough_pmx.v``
+     - ``write_verilog`` on the final database
+   * - Netlist with supplies
+     - ``netlist/lough_pmx_pg.v``
+     - ``write_verilog -include_pwr_gnd`` on the final database
+   * - Parasitics, one file per corner
+     - ``spef/lough_pmx_slow_1p08V_125C.spef``,
+       ``spef/lough_pmx_typ_1p20V_25C.spef``,
+       ``spef/lough_pmx_fast_1p32V_m40C.spef``
+     - Copies of sign-off's extraction
+   * - Constraints, one file per mode
+     - ``sdc/lough_pmx_func.sdc``, ``sdc/lough_pmx_shift.sdc``,
+       ``sdc/lough_pmx_bist.sdc``
+     - ``write_sdc`` on the final database after ``constraints/MODE.sdc``,
+       with a header from ``scripts/annotate_sdc.py``
+   * - Abstract
+     - ``lef/lough_pmx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - Timing model, one file per corner
+     - ``lib/lough_pmx_slow_1p08V_125C.lib``,
+       ``lib/lough_pmx_typ_1p20V_25C.lib``,
+       ``lib/lough_pmx_fast_1p32V_m40C.lib``
+     - ``write_timing_model`` on the final database in mode ``func``
+   * - Pinout
+     - ``pinout.rst``, also written to ``doc/pinout.rst``
+     - ``scripts/write_pinout.py`` on the final database
+
+The OpenROAD steps are in ``flow/handoff.tcl``, and their logs are kept in
+``build/handoff/work/logs``.
+
+The GDS holds the whole die of 1,350 um by 4,050 um in the top cell
+``lough_pmx``, with its origin at the south-west corner of the die, the bond
+pads, the kit's seal ring, the kit's metal fill and Activ and GatPoly fill.
+The fill is drawn on datatype 22 of each layer, so you can tell it from the
+design's shapes. ``make gds`` streams it from the final database.
+
+The netlist without supplies must be identical to ``build/flow/6_final.v``,
+which the netlist simulations and sign-off read, or the target stops. Both
+netlists list every instance of the database, fillers and bond pads
+included.
+
+The parasitics are sign-off's own extraction of the final database, made with
+OpenRCX and the kit's extraction rules. The three files hold the same
+network and differ only in their capacitance unit (1.12 pF at the slow
+corner, 1 pF at the typical corner and 0.88 pF at the fast corner), which
+scales every capacitance. The resistances are the same at every corner.
+
+Each SDC is written with propagated clocks, because the clock tree is built.
+Its header lists every timing exception of the mode with the reason written
+above it in ``constraints/``. The target stops when an exception in the
+written file has no reason, or when an exception of the constraints is
+missing from it. It then times each written SDC again at the slow corner
+without parasitics and stops unless every endpoint shows the same setup and
+hold slack as with the original constraints. Object names are those of the
+flat netlist, in which an instance name keeps its hierarchy with dots (for
+example ``u_core.u_link_tx.u_clock_mux_half.u_cell``), so you read the SDC
+with ``netlist/lough_pmx.v``.
+
+The abstract is a block of 1,350 um by 4,050 um. Each signal port is a
+TopMetal2 pin on its bond pad, and every layer from Metal1 to TopMetal2 is
+blocked over the whole die but its outer 70 um, so no wiring of a higher
+level can cross the chip. The supply ports are written as the database holds
+them. ``VDD`` and ``VSS`` are pins on the TopMetal2 straps of the core grid,
+and ``IOVDD`` and ``IOVSS`` have one pin each, on one of their bond pads.
+Take the bond pads of all 18 supply pads from the Lough-PMX pinout.
+
+The timing models are made in mode ``func``, one OpenROAD session per
+corner, because with several corners in one session a generated clock takes
+the slow corner's latency at the other corners too. Each session reads the
+kit's standard-cell and I/O Liberty of its corner, a copy of the SRAM's view
+of that corner with the ``A_DOUT`` load limit corrected as the flow corrects
+it, and sign-off's SPEF of the corner. The SRAM's fast view is characterized
+at -55 C, the other fast views at -40 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Content of the timing model
+   * - ``pat_data[31:0]``, ``pat_frame``
+     - Setup and hold against ``pat_clk``
+   * - ``spi_mosi``, ``spi_cs_n``
+     - Setup and hold against ``spi_sck``
+   * - ``rst_n``
+     - Setup and hold against ``clk``, ``pat_clk`` and ``spi_sck``
+   * - ``bist_done``, ``bist_fail``
+     - Clock to output from ``clk``, as a table of the load on the pin
+   * - ``spi_miso``
+     - Clock to output from ``spi_sck``, and an arc from ``spi_cs_n``,
+       which enables the pad
+   * - ``clk``, ``pat_clk``, ``spi_sck``
+     - Insertion delay of the clock tree
+   * - ``edge_data[31:0]``
+     - Nothing
+   * - ``edge_clk``
+     - Arcs related to ``edge_clk`` itself, which have no meaning
+   * - ``test_mode``, ``scan_en``, ``bist_en``
+     - Nothing, because mode ``func`` holds them at 0
+
+The edge link is missing from the models because ``write_timing_model``
+makes no arcs for outputs that the generated clock ``clk_half`` launches,
+and a Liberty reader warns about the arcs of ``edge_clk`` (STA-1212). Time
+the edge link from the netlist, the SPEF and the SDC, or on the card from
+its budget in section Edge link. The models of the other pins have not been
+compared with the timing of the netlist.
+
+The pinout is checked against the pad counts of the specification, per side
+and per supply, before it is written. The target does not run DRC or LVS on
+the GDS, which is the work of sign-off, and it checks neither the abstract
+nor the timing models against the netlist.
+
+.. |final_run| replace:: ``@FINAL_RUN@``
