@@ -212,16 +212,27 @@ $(FLOW_DIR)/5_6_route.odb: export ROUTE_STEP := detail
 $(FLOW_DIR)/5_6_route.odb: $(STAMPS)/route
 	$(call run_stage,flow/route.tcl)
 
-# Repair on the extracted routes and route the changes
-$(STAMPS)/eco: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_6_route.odb FORCE
+# Repair on the extracted routes in func, then hold in shift, and route the changes
+$(STAMPS)/eco_func: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_6_route.odb FORCE
+	$(call stamp,eco_func THREADS=$(THREADS))
+
+$(FLOW_DIR)/6_1_eco_func.odb: export ECO_STEP := func
+$(FLOW_DIR)/6_1_eco_func.odb: $(STAMPS)/eco_func
+	$(call run_stage,flow/eco.tcl)
+
+$(STAMPS)/eco: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_1_eco_func.odb FORCE
 	$(call stamp,eco THREADS=$(THREADS))
 
+$(FLOW_DIR)/6_1_eco.odb: export ECO_STEP := shift
 $(FLOW_DIR)/6_1_eco.odb: $(STAMPS)/eco
 	$(call run_stage,flow/eco.tcl)
 
 # Timing of each mode at each corner, one corner a session
+# The target reads the stage's database as it is and never rebuilds it, so
+# that a report with other settings cannot start the flow again.
 TIMING_STAGE ?= 6_1_eco
-timing: $(FLOW_DIR)/$(TIMING_STAGE).odb
+timing:
+	@test -s $(FLOW_DIR)/$(TIMING_STAGE).odb || { echo "timing: $(FLOW_DIR)/$(TIMING_STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -f $(REPORTS)/timing_summary.rpt
 	@for mode in func shift bist; do \

@@ -4,7 +4,29 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $threads
-read_db $flow_dir/5_6_route.odb
+set step $::env(ECO_STEP)
+
+# Pick the database and constraints of the step
+# The func step repairs clocks, slew, capacitance, setup and hold on the
+# extracted routes. The shift step repairs hold in shift mode, which in run
+# route_eco left scan_en and bist_en 0.09 ns short at the fast corner, and
+# then routes every change. The modes need sessions of their own, because a
+# session holds one set of constraints.
+switch -- $step {
+  func {
+    set input 5_6_route
+    set output 6_1_eco_func
+  }
+  shift {
+    set input 6_1_eco_func
+    set output 6_1_eco
+    set sdc constraints/shift.sdc
+  }
+  default {
+    utl::error FLW 80 "ECO_STEP must be func or shift, not $step"
+  }
+}
+read_db $flow_dir/$input.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -13,11 +35,19 @@ source $rc_script
 set_dont_use $dont_use
 set_global_routing_rules
 set block [ord::get_db_block]
-set report $report_dir/6_1_eco.rpt
+set report $report_dir/$output.rpt
 file delete $report
 
 # Read the extracted wires at every corner
-extract_corners $flow_dir/6_1_eco_routed.spef
+# The shift step reads the func step's extraction, in which the few nets of
+# that step's new cells have no wires yet.
+if {$step eq "func"} {
+  extract_corners $flow_dir/6_1_eco_routed.spef
+} else {
+  foreach corner $::corner_names {
+    read_spef -corner $corner $flow_dir/6_1_eco_routed.spef
+  }
+}
 report_corner_slack $report "Extracted before repair"
 
 # Note each cell's master, place and nets
@@ -40,65 +70,71 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Split clock nets whose far pins see a slow edge
-# Sign-off holds every clock pin within 150 ps at the typical corner, about
-# 170 ps at the slow one, and in run route_margins a leaf wire of the clk_half
-# tree gave 193 ps. A buffer halfway to the slow pins of such a net halves
-# each wire.
-set clock_slew_limit 0.15
-set split 0
-foreach clock_pin [all_registers -clock_pins] {
-  set slew [get_property $clock_pin slew_max]
-  if {$slew <= $clock_slew_limit} {
-    continue
-  }
-  set net [get_nets -of_objects $clock_pin]
-  set slow_pins {}
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_property $load slew_max] > $clock_slew_limit} {
-      lappend slow_pins $load
+if {$step eq "func"} {
+  # Split clock nets whose far pins see a slow edge
+  # Sign-off holds every clock pin within 150 ps at the typical corner, about
+  # 170 ps at the slow one, and in run route_margins a leaf wire of the clk_half
+  # tree gave 193 ps. A buffer halfway to the slow pins of such a net halves
+  # each wire.
+  set clock_slew_limit 0.15
+  set split 0
+  foreach clock_pin [all_registers -clock_pins] {
+    set slew [get_property $clock_pin slew_max]
+    if {$slew <= $clock_slew_limit} {
+      continue
     }
+    set net [get_nets -of_objects $clock_pin]
+    set slow_pins {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $load slew_max] > $clock_slew_limit} {
+        lappend slow_pins $load
+      }
+    }
+    if {$slow_pins eq {} || [lsearch -exact $slow_pins $clock_pin] < 0} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set count 1
+    foreach load $slow_pins {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+    set x [ord::dbu_to_microns [expr {$x / $count}]]
+    set y [ord::dbu_to_microns [expr {$y / $count}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow_pins -location [list $x $y] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    puts [format "eco: %d clock pins of %s from a buffer at (%.1f, %.1f), worst slew %.3f ns" \
+      [llength $slow_pins] [get_full_name $net] $x $y $slew]
+    incr split
   }
-  if {$slow_pins eq {} || [lsearch -exact $slow_pins $clock_pin] < 0} {
-    continue
-  }
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
-  set count 1
-  foreach load $slow_pins {
-    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-    incr count
-  }
-  set x [ord::dbu_to_microns [expr {$x / $count}]]
-  set y [ord::dbu_to_microns [expr {$y / $count}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow_pins -location [list $x $y] \
-    -buffer_name clock_split_$split -net_name clock_split_net_$split
-  puts [format "eco: %d clock pins of %s from a buffer at (%.1f, %.1f), worst slew %.3f ns" \
-    [llength $slow_pins] [get_full_name $net] $x $y $slew]
-  incr split
+  puts "eco: $split clock nets split"
+
+  # Repair slew and capacitance against every corner's limits
+  # The test pins are free here too, as in placement.
+  set test_pins [get_ports {scan_en test_mode bist_en}]
+  unset_case_analysis $test_pins
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $test_pins
+
+  # Repair setup at the slow corner
+  repair_timing -setup -sequence "sizeup,swap,buffer"
+
+  # Repair hold last, at every corner
+  # With three corners loaded, clk_half and edge_clk take the slow latency up
+  # to the divider at the fast corner too, which shows false hold misses of up
+  # to 4.7 ns into the edge-link registers and edge_data (run route_margins).
+  # Those endpoints are repaired one corner a session on the global routes, so
+  # here their hold checks are left out.
+  set_false_path -hold -to [get_clocks {clk_half edge_clk}]
+  repair_timing -hold -hold_margin 0.05
+} else {
+  # Repair hold in shift mode at every corner
+  # Shift mode has no generated clock, so three corners in one session serve.
+  repair_timing -hold -hold_margin 0.05
 }
-puts "eco: $split clock nets split"
-
-# Repair slew and capacitance against every corner's limits
-# The test pins are free here too, as in placement.
-set test_pins [get_ports {scan_en test_mode bist_en}]
-unset_case_analysis $test_pins
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 $test_pins
-
-# Repair setup at the slow corner
-repair_timing -setup -sequence "sizeup,swap,buffer"
-
-# Repair hold last, at every corner
-# With three corners loaded, clk_half and edge_clk take the slow latency up
-# to the divider at the fast corner too, which shows false hold misses of up
-# to 4.7 ns into the edge-link registers and edge_data (run route_margins).
-# Those endpoints are repaired one corner a session on the global routes, so
-# here their hold checks are left out.
-set_false_path -hold -to [get_clocks {clk_half edge_clk}]
-repair_timing -hold -hold_margin 0.05
 
 # Legalize only the new and changed cells
 set changed {}
@@ -121,35 +157,40 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $changed] new or changed cells"
 
-# Take the wires off every net of a new, resized or moved cell
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
+# Route the changed nets globally and hand over to the shift step
+if {$step eq "func"} {
+  route_without_overflow "ECO func" -end_incremental
+  write_stage $output
+  exit
 }
-dict for {name net} $nets {
+
+# Take the wires off every signal net
+# The router reads the wires it keeps and routes the same nets again over
+# them: a trial that kept all but the changed nets began with 326,000 markers.
+# It also writes its jogs to the off-grid pins of SRAMs and pads as diagonal
+# segments that it cannot read back (DRT-1010). Every signal net is therefore
+# routed again in detail from its global route.
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: [dict size $nets] nets to route again"
-route_without_overflow "ECO" -end_incremental
+puts "eco: $rerouted nets to route again"
+route_without_overflow "ECO shift" -end_incremental
 
 # Fill the rows and route the changes
 filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
-route_in_detail 6_1_eco
-write_stage 6_1_eco
+route_in_detail $output
+write_stage $output
 
 # Report timing on the new extraction
-extract_corners $flow_dir/6_1_eco.spef
+extract_corners $flow_dir/$output.spef
 report_corner_slack $report "Extracted after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   > $report_dir/6_1_setup.rpt
@@ -157,4 +198,4 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   > $report_dir/6_1_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_1_electrical.rpt
 check_constraints $report_dir/6_1_check_setup.rpt
-check_route_markers 6_1_eco
+check_route_markers $output

@@ -51,7 +51,7 @@ which runs the model's cases, the latency check, `signoff run --only lock,design
 
 `make signoff` builds the GDS if needed and then runs the full `signoff run` into `build/signoff/lough_pmx`, the scan, BIST and four-state reset simulations on the final netlist, the current-density check on the sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check. It takes about an hour and a half on eight threads from a clean checkout, and ends with a line of passed and failed steps.
 
-The flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make hold` (four sessions, one corner each), `make grt`, `make route` and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count.
+The flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes, and routing of the changes) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff`, as the integration notes list them. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count.
 
 | Folder | Contents |
 |---|---|
