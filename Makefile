@@ -289,11 +289,14 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds
 	mv $@.partial.gds $@; \
 	echo "make: $(notdir $@) written in $$(( $$(date +%s) - start )) s"
 
-# Netlist simulations of scan, BIST and reset
-.PHONY: sim-scan sim-bist sim-reset
+# Netlist simulations of scan, capture, BIST and reset
+.PHONY: sim-scan sim-capture sim-bist sim-reset
 
 sim-scan: $(NETLIST)
 	scripts/sim_scan $<
+
+sim-capture: $(NETLIST)
+	scripts/sim_capture $<
 
 sim-bist: $(NETLIST)
 	scripts/sim_bist $<
@@ -319,6 +322,51 @@ $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 # miss, and the last line counts them.
 SIGNOFF_DIR ?= build/signoff/lough_pmx
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+
+# Delays of the final chip at the slow and fast corners
+# Each corner is written in a session of its own from sign-off's parasitics.
+# The rule reads the final database as it is and builds nothing, so a missing
+# database or SPEF fails it.
+SDF_DIR ?= $(FLOW_DIR)/sdf
+.PHONY: sdf
+sdf:
+	@mkdir -p $(LOGS) $(SDF_DIR)
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  echo "sdf: writing $(SDF_DIR)/6_final_$$corner.sdf"; \
+	  SDF_CORNER=$$corner SDF_ODB=$(FLOW_DIR)/6_final.odb SDF_FILE=$(SDF_DIR)/6_final_$$corner.sdf \
+	    SDF_SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef \
+	    $(OPENROAD) -log $(LOGS)/6_final_$${corner}_sdf.log flow/sdf.tcl || exit 1; \
+	done
+
+# Netlist simulations with the delays of each corner
+# Shift and capture run at 40 ns at both corners. The slow corner's functional
+# clock runs at SLOW_PERIOD, because the SDF carries no clock uncertainty or
+# derate, and the functional runs check behaviour, not timing.
+SLOW_PERIOD ?= 10
+SLOW_SDF := --sdf $(SDF_DIR)/6_final_slow.sdf --delays max
+FAST_SDF := --sdf $(SDF_DIR)/6_final_fast.sdf --delays min
+SDF_SIMS := sim-scan-slow sim-scan-fast sim-capture-slow sim-capture-fast \
+  sim-bist-slow sim-bist-fast sim-reset-slow sim-reset-fast
+.PHONY: sim-sdf $(SDF_SIMS)
+sim-sdf: sdf
+	$(MAKE) --no-print-directory -k $(SDF_SIMS)
+sim-scan-slow:
+	scripts/sim_scan $(FINAL_NETLIST) $(SLOW_SDF) --build build/netlist_sims/scan_slow
+sim-scan-fast:
+	scripts/sim_scan $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/scan_fast
+sim-capture-slow:
+	scripts/sim_capture $(FINAL_NETLIST) $(SLOW_SDF) --bist-period $(SLOW_PERIOD) --build build/netlist_sims/capture_slow
+sim-capture-fast:
+	scripts/sim_capture $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/capture_fast
+sim-bist-slow:
+	scripts/sim_bist $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build build/netlist_sims/bist_slow
+sim-bist-fast:
+	scripts/sim_bist $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/bist_fast
+sim-reset-slow:
+	scripts/sim_reset_xcheck $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build build/netlist_sims/reset_slow
+sim-reset-fast:
+	scripts/sim_reset_xcheck $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/reset_fast
 .PHONY: signoff
 
 signoff: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
@@ -326,8 +374,10 @@ signoff: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	for step in \
 	    "signoff run signoff/lough_pmx.toml --out $(SIGNOFF_DIR) -j $(THREADS)" \
 	    "scripts/sim_scan $(FINAL_NETLIST)" \
+	    "scripts/sim_capture $(FINAL_NETLIST)" \
 	    "scripts/sim_bist $(FINAL_NETLIST)" \
 	    "scripts/sim_reset_xcheck $(FINAL_NETLIST)" \
+	    "$(MAKE) --no-print-directory -k -j $(THREADS) sim-sdf" \
 	    "scripts/check_current_density $(FLOW_DIR)/6_final.odb $(SIGNOFF_DIR)/ir" \
 	    "openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/6_final.odb" \
 	    "scripts/check_latency"; do \

@@ -33,4 +33,18 @@ Assertion ``phase_copies_match``         channel 3's divider phase copy fed ``~p
                                          in ``pmx_core``                                      %Error: pmx_core.sv:307: Assertion
                                                                                               failed in
                                                                                               lough_pmx_tb.dut.u_core.phase_copies_match"
+``scripts/sim_capture``                  the final netlist of run ``route_margins`` with the  exit 1, one mismatch in each of the 8
+                                         D input of channel 2's ``address_q[3]`` inverted     patterns, "pattern 0 chain 4 flip-flop 167
+                                                                                              from the end captured 0, the RTL 1"
+``scripts/sim_bist``                     that netlist with the D input of channel 3's collar  exit 1, "bist_fail is 0 at the end of run
+                                         fail register tied to 0                              5, expected 1"
+``flow/sdf.tcl``                         a SPEF path that does not exist                      FLW-0090, "... is missing", no SDF written
+``flow/sdf.tcl``                         the slow sign-off SPEF with one net renamed          FLW-0092 on ten STA-1650 messages,
+                                                                                              "net ``_no_such_net_`` not found"
+``scripts/sim_reset_xcheck --sdf``       the slow SDF of run ``route_margins`` with one       exit 1 on the renamed instance, "SDF
+                                         instance renamed                                     ERROR: ... Unable to find ... in scope
+                                                                                              reset_xcheck_tb.dut."
+``scripts/sim_reset_xcheck --sdf``       that SDF with every delay set to 0                   exit 1, "edge_clk rises with clk although
+                                                                                              ... was annotated, so no delay was
+                                                                                              applied"
 =======================================  ===================================================  ==========================================

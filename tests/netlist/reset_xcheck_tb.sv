@@ -3,7 +3,6 @@
 
 module reset_xcheck_tb;
 
-  localparam real PERIOD = 7.272;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 1000;
 
@@ -51,16 +50,33 @@ module reset_xcheck_tb;
     if (errors <= 20) $display("reset_xcheck: FAIL at %0.3f ns: %s", $realtime, message);
   endtask
 
+  // Clock period and delays
+  real period = 7.272;
+  string sdf;
+  bit running = 1'b0;
+
   // Core clock, and the pattern clock at half its rate
-  always #(PERIOD / 2.0) clk = ~clk;
+  initial begin
+    wait (running);
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   initial begin
-    #(PERIOD / 3.0);
+    wait (running);
+    #(period / 3.0);
     forever begin
-      #PERIOD;
+      #period;
       pat_clk = ~pat_clk;
     end
   end
+
+  // Measure clk to edge_clk
+  realtime clk_rise = 0.0;
+  realtime edge_delay = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
+  always @(posedge edge_clk) edge_delay = $realtime - clk_rise;
 
   // Check every output pin
   task automatic check_pins(input string phase);
@@ -75,7 +91,7 @@ module reset_xcheck_tb;
   int checks = 0;
 
   always @(posedge clk) begin
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     if (checking) begin
       check_pins("after rst_n rises");
       checks++;
@@ -90,7 +106,13 @@ module reset_xcheck_tb;
   end
 
   initial begin
-    $display("reset_xcheck: rst_n low for %0d core cycles with clk and pat_clk running", RESET_CYCLES);
+    void'($value$plusargs("period_ns=%f", period));
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $sdf_annotate(sdf, dut);
+      $display("reset_xcheck: delays from %s", sdf);
+    end
+    running = 1'b1;
+    $display("reset_xcheck: rst_n low for %0d core cycles with clk at %0.3f ns and pat_clk running", RESET_CYCLES, period);
 
     // Expect the reset values while rst_n is low
     repeat (RESET_CYCLES) @(negedge clk);
@@ -102,7 +124,7 @@ module reset_xcheck_tb;
 
     // Release and watch every output at both clock edges
     @(posedge clk);
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     rst_n = 1'b1;
     checking = 1'b1;
     $display("reset_xcheck: rst_n released at %0.3f ns, checking for %0d core cycles", $realtime, CHECK_CYCLES);
@@ -110,6 +132,7 @@ module reset_xcheck_tb;
     checking = 1'b0;
     $display("reset_xcheck: %0d samples of edge_clk, edge_data, spi_miso, bist_done and bist_fail", checks);
     if (checks < 2 * CHECK_CYCLES - 1) fail($sformatf("only %0d samples taken", checks));
+    $display("DELAY clk to edge_clk %0.3f ns", edge_delay);
 
     if (errors == 0) $display("RESET XCHECK PASS");
     else $display("RESET XCHECK FAIL with %0d errors", errors);

@@ -6,7 +6,6 @@ module scan_tb;
   localparam int CHAINS = 16;
   localparam int MOST_SHIFTS = 512;
   localparam int EXTRA_SHIFTS = 256;
-  localparam real PERIOD = 40.0;
 
   // Chip pins
   logic clk = 1'b0;
@@ -52,7 +51,23 @@ module scan_tb;
     $display("scan: FAIL at %0.1f ns: %s", $realtime, message);
   endtask
 
-  always #(PERIOD / 2.0) clk = ~clk;
+  // Clock period and delays
+  real period = 40.0;
+  string sdf;
+  bit running = 1'b0;
+
+  initial begin
+    wait (running);
+    forever #(period / 2.0) clk = ~clk;
+  end
+
+  // Measure clk to edge_clk
+  realtime clk_rise = 0.0;
+  realtime edge_delay = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
+  always @(posedge edge_clk) edge_delay = $realtime - clk_rise;
 
   // Shift one bit into every chain and return the bits that come out
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
@@ -69,7 +84,13 @@ module scan_tb;
   int flush;
 
   initial begin
-    $display("scan: shift at %0.1f ns with test_mode and scan_en high", PERIOD);
+    void'($value$plusargs("period_ns=%f", period));
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $sdf_annotate(sdf, dut);
+      $display("scan: delays from %s", sdf);
+    end
+    running = 1'b1;
+    $display("scan: shift at %0.1f ns with test_mode and scan_en high", period);
 
     // Reset with the clock running
     repeat (4) @(negedge clk);
@@ -123,6 +144,7 @@ module scan_tb;
       end
     end
     $display("scan: %0d random bits compared on every chain", longest + EXTRA_SHIFTS);
+    $display("DELAY clk to edge_clk %0.3f ns", edge_delay);
 
     if (errors == 0) $display("SCAN PASS");
     else $display("SCAN FAIL with %0d errors", errors);
