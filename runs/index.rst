@@ -23,6 +23,8 @@ route_second            detailed    -1.072    -34.4     -1.518    0         0   
 route_freeze            sign-off    -1.589    -6.32     -0.226    0         4       421,039
 route_grt_repair        sign-off    -1.204    -6.10     -0.061    0         0       422,474
 route_margins           sign-off    -1.294    -8.02     -0.077    0         0       426,121
+route_eco               detailed    +1.390    0.00      -0.088    0         0       (none)
+                        route
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -36,3 +38,6 @@ From ``route_freeze`` on, the figures are sign-off's: setup and hold are the
 worst of every mode and corner after extraction, TNS is that of func at the
 slow corner, the DRC count is the kit's deck, and the cell area is that of
 the final database, fillers aside. Each record gives its sign-off run.
+``route_eco`` had no sign-off run: its figures are the flow's own, one corner
+a session on its extraction (``make timing``), and its DRC count is the
+detailed router's.
