@@ -321,6 +321,7 @@ $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 # Each step runs even when an earlier one fails, so that one run lists every
 # miss, and the last line counts them.
 SIGNOFF_DIR ?= build/signoff/lough_pmx
+SIGNOFF_ARGS ?=
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 
 # Delays of the final chip at the slow and fast corners
@@ -372,7 +373,7 @@ sim-reset-fast:
 signoff: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@passed=0; failed=0; \
 	for step in \
-	    "signoff run signoff/lough_pmx.toml --out $(SIGNOFF_DIR) -j $(THREADS)" \
+	    "signoff run signoff/lough_pmx.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS)" \
 	    "scripts/sim_scan $(FINAL_NETLIST)" \
 	    "scripts/sim_capture $(FINAL_NETLIST)" \
 	    "scripts/sim_bist $(FINAL_NETLIST)" \

@@ -327,4 +327,4 @@ and per supply, before it is written. The target does not run DRC or LVS on
 the GDS, which is the work of sign-off, and it checks neither the abstract
 nor the timing models against the netlist.
 
-.. |final_run| replace:: ``@FINAL_RUN@``
+.. |final_run| replace:: ``route_eco_shift``

@@ -50,6 +50,13 @@ if {$step eq "func"} {
 }
 report_corner_slack $report "Extracted before repair"
 
+# Estimate the nets that repair changes from their placement
+# Without a source, repair took wire-load models for them, and in run
+# route_eco_shift it put an sg13g2_buf_1 on 640 um of SRAM data wire (A_DIN
+# slew 1.46 ns against 0.60 ns). Global routes cannot serve, because repair
+# then also reads the pad nets, which have no global route (RSZ-0074).
+est::set_parasitics_src placement
+
 # Note each cell's master, place and nets
 proc cell_state {inst} {
   set nets {}
@@ -111,6 +118,58 @@ if {$step eq "func"} {
     incr split
   }
   puts "eco: $split clock nets split"
+
+  # Split clock nets over the fanout limit
+  # Liberty's fanout limit of 8 binds the clock nets, and the tree builder
+  # left two buffers of the spi_sck tree with 16 loads each (run
+  # route_eco_shift). Their loads are shared out by position among new
+  # buffers of at most 8 loads each.
+  set clock_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend clock_nets [[$inst findITerm X] getNet]
+    }
+  }
+  set grouped 0
+  foreach net $clock_nets {
+    set name [$net getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= 8} {
+      continue
+    }
+    set placed {}
+    foreach load $loads {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      lappend placed [list $y $x $load]
+    }
+    set groups [expr {($count + 7) / 8}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set placed [lsort -integer -index 0 $placed]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      set pins {}
+      foreach item $group {
+        lassign $item load_y load_x pin
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins $pin
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_group_$grouped -net_name clock_group_net_$grouped
+      incr grouped
+    }
+    puts "eco: $count loads of $name shared among $groups buffers"
+  }
 
   # Repair slew and capacitance against every corner's limits
   # The test pins are free here too, as in placement.

@@ -25,6 +25,7 @@ route_grt_repair        sign-off    -1.204    -6.10     -0.061    0         0   
 route_margins           sign-off    -1.294    -8.02     -0.077    0         0       426,121
 route_eco               detailed    +1.390    0.00      -0.088    0         0       (none)
                         route
+route_eco_shift         sign-off    +0.536    0.00      +0.025    0         0       408,661
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,

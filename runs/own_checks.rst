@@ -36,6 +36,9 @@ Assertion ``phase_copies_match``         channel 3's divider phase copy fed ``~p
 ``scripts/sim_capture``                  the final netlist of run ``route_margins`` with the  exit 1, one mismatch in each of the 8
                                          D input of channel 2's ``address_q[3]`` inverted     patterns, "pattern 0 chain 4 flip-flop 167
                                                                                               from the end captured 0, the RTL 1"
+``scripts/sim_capture``                  the same fault in the final netlist of run           exit 1, one mismatch in each of the 8
+                                         ``route_eco_shift``, with the harness that drives    patterns, "pattern 0 chain 4 flip-flop 161
+                                         the reset pins from unknown                          from the end captured 0, the RTL 1"
 ``scripts/sim_bist``                     that netlist with the D input of channel 3's collar  exit 1, "bist_fail is 0 at the end of run
                                          fail register tied to 0                              5, expected 1"
 ``flow/sdf.tcl``                         a SPEF path that does not exist                      FLW-0090, "... is missing", no SDF written

@@ -9,13 +9,14 @@ module capture_tb;
   localparam int REPORTED_ERRORS = 20;
 
   // Chip pins, driven alike into the RTL and the netlist
+  // rst_n and spi_cs_n start unknown and fall at 1 ns, as the reset below explains.
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'bx;
   logic pat_clk = 1'b0;
   logic pat_frame = 1'b0;
   logic [31:0] pat_data = '0;
   logic spi_sck = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'bx;
   logic spi_mosi = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -167,6 +168,15 @@ module capture_tb;
       $sdf_annotate(sdf, dut);
       $display("capture: netlist delays from %s", sdf);
     end
+
+    // Assert rst_n and deselect the chip at 1 ns
+    // An asynchronous reset in the RTL acts on its falling edge or at a clock edge, and
+    // the SPI and pattern clocks stay low through the reset. With rst_n low and spi_cs_n
+    // high from time 0, the SPI slave and the pattern reset synchronizer stayed unknown
+    // in the RTL, while the netlist's cells take the reset from its level.
+    #1;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     clock_period = bist_period;
     running = 1'b1;
     $display("capture: %0d patterns from seed %0d, shift and capture at %0.1f ns, %0d shifts each", patterns, seed, period, longest);
