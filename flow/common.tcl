@@ -128,7 +128,13 @@ proc route_in_detail {stage} {
     detailed_route -output_drc $drc -verbose 1
     incr rounds
   }
-  check_antennas -report_file $::report_dir/${stage}_antennas.rpt
+  set remaining [check_antennas -report_file $::report_dir/${stage}_antennas.rpt]
+  set file [open $::report a]
+  puts $file "Antenna nets after $rounds rounds of repair $remaining"
+  close $file
+  if {$remaining > 0} {
+    utl::warn FLW 55 "$remaining nets still break an antenna rule after $rounds rounds, see $::report_dir/${stage}_antennas.rpt"
+  }
 }
 
 # Count the router's markers and stop on any

@@ -50,12 +50,18 @@ if {$step eq "func"} {
 }
 report_corner_slack $report "Extracted before repair"
 
-# Estimate the nets that repair changes from their placement
+# Estimate the nets that repair changes from their placement in func
 # Without a source, repair took wire-load models for them, and in run
 # route_eco_shift it put an sg13g2_buf_1 on 640 um of SRAM data wire (A_DIN
 # slew 1.46 ns against 0.60 ns). Global routes cannot serve, because repair
-# then also reads the pad nets, which have no global route (RSZ-0074).
-est::set_parasitics_src placement
+# then also reads the pad nets, which have no global route (RSZ-0074). The
+# shift step repairs hold alone and keeps the wire-load models, which give
+# its new nets no wire delay. With placement estimates it took the bist_en
+# input's pad net as longer than routed and left a 0.077 ns miss at the fast
+# corner (run route_eco_fanout).
+if {$step eq "func"} {
+  est::set_parasitics_src placement
+}
 
 # Note each cell's master, place and nets
 proc cell_state {inst} {
@@ -192,7 +198,9 @@ if {$step eq "func"} {
 } else {
   # Repair hold in shift mode at every corner
   # Shift mode has no generated clock, so three corners in one session serve.
-  repair_timing -hold -hold_margin 0.05
+  # The scan inputs' misses moved by up to 0.1 ns between this repair's view
+  # and the routed result, so 0.1 ns is kept.
+  repair_timing -hold -hold_margin 0.1
 }
 
 # Legalize only the new and changed cells
