@@ -51,7 +51,9 @@ Each core rail has two pads on the north side, two on the south side and one
 at mid-height of each long side. Tie every pad of a supply to its plane on
 the card, because the on-chip grid is designed for current entering at all
 six. Timing is checked at 1.08 V and 125 C for setup, and at that corner
-and the fast corner for hold. The power of the chip is not measured yet.
+and the fast corner for hold. The Lough-PMX power integrity document gives
+the peak power, the static drop of each rail and the current and share of
+each supply pad, which the package and the card must carry.
 
 Clocks
 ======
@@ -277,9 +279,10 @@ The abstract is a block of 1,350 um by 4,050 um. Each signal port is a
 TopMetal2 pin on its bond pad, and every layer from Metal1 to TopMetal2 is
 blocked over the whole die but its outer 70 um, so no wiring of a higher
 level can cross the chip. The supply ports are written as the database holds
-them. ``VDD`` and ``VSS`` are pins on the TopMetal2 straps of the core grid,
-and ``IOVDD`` and ``IOVSS`` have one pin each, on one of their bond pads.
-Take the bond pads of all 18 supply pads from the Lough-PMX pinout.
+them. ``VDD`` and ``VSS`` each have one pin that holds the bond pads of
+their six supply pads and the TopMetal2 straps of the core grid, and
+``IOVDD`` and ``IOVSS`` have one pin each, on one of their bond pads. Take
+the bond pads of all 18 supply pads from the Lough-PMX pinout.
 
 The timing models are made in mode ``func``, one OpenROAD session per
 corner, because with several corners in one session a generated clock takes
@@ -327,4 +330,13 @@ and per supply, before it is written. The target does not run DRC or LVS on
 the GDS, which is the work of sign-off, and it checks neither the abstract
 nor the timing models against the netlist.
 
-.. |final_run| replace:: ``route_eco_shift``
+Open items
+==========
+
+The views of run |final_run| are not signed off. Its sign-off ends with
+one open item, two nets over the Metal2 antenna ratio of 200 (209 at the
+scan input of channel 0's ``word_q[7]`` and 491 at the data input
+``A_DIN[35]`` of channel 6's SRAM). Every timing, electrical, DRC and LVS
+check passes. ``signoff/pending`` and the README give the current state.
+
+.. |final_run| replace:: ``route_eco_hold``

@@ -9,11 +9,8 @@ the Lough-PMX specification, section Power grid, which also derives the DC
 limit of each supply pad. This document gives the measured power, static
 drop and current density that chip integration needs.
 
-The figures come from a scratch run on the route_margins database with all
-pads as pins. The final database of run ``route_margins`` was taken as it
-is, every core supply bond pad was added to its port's pin by the commands of
-the power grid stage (``flow/pdn.tcl``), and the sign-off's ``power`` and
-``ir`` checks were run on it. The next full run replaces these figures.
+The figures come from the full sign-off of run ``route_eco_hold`` and from
+``scripts/check_current_density`` on its final database and currents.
 
 Peak workload
 =============
@@ -24,23 +21,18 @@ into every channel and sends 2,000 vectors at one vector per two core
 cycles, each with a timing-set index that differs from the one before. Its
 steady traffic lasts from ``FIGURE steady_start_ns`` (465,884 ns) to
 ``FIGURE steady_end_ns`` (494,958 ns). Before that the run loads the SRAMs
-over SPI for about 466 us with the core clock running.
+over SPI for about 466 us with the core clock running. The sign-off
+configuration counts power over the steady traffic alone (``[power]`` with
+``from_ns`` and ``to_ns`` in ``signoff/lough_pmx.toml``).
 
-The power below is counted over the steady traffic alone. The sign-off
-configuration in ``signoff/lough_pmx.toml`` sets no window yet, so its
-``power`` check averages the whole run of 498 us and reports 24.3 mW, well
-below the peak. You get the peak from the sign-off command once its
-``[power]`` table has ``from_ns = "steady_start_ns"`` and
-``to_ns = "steady_end_ns"``.
-
-=========================  ==================  ====================
-Item                       Steady x4 traffic   Whole run (498 us)
-=========================  ==================  ====================
-Total power                59.8 mW             24.3 mW
-Core rails (cells, SRAMs)  33.5 mW, 31.0 mA    18.9 mW, 17.5 mA
-Of which SRAMs             9.17 mW             0.10 mW
-Pad cells                  26.3 mW             5.34 mW
-=========================  ==================  ====================
+=========================  ==================
+Item                       Steady x4 traffic
+=========================  ==================
+Total power                58.4 mW
+Pad cells                  26.3 mW
+SRAMs                      9.04 mW
+Core rails, at 1.25x       37.1 mA on each
+=========================  ==================
 
 Power is taken at the slow corner (1.08 V, 125 C) with extracted parasitics
 and the activity of the bench run on the final netlist, without glitches.
@@ -57,24 +49,24 @@ peak figures scaled, since drop and current are linear in power.
 ==============================  ================  ====================  ==============
 Result                          At peak           At 1.25 times peak    Limit
 ==============================  ================  ====================  ==============
-``VDD`` static drop             3.38 mV (0.31%)   4.23 mV (0.39%)       2% (21.6 mV)
-``VSS`` static drop             2.32 mV (0.21%)   2.90 mV (0.27%)       2% (21.6 mV)
-Worst wire or via               34.9% of bound    43.6% of the bound    the bound
-Worst ``VDD`` pad               9.22 mA           11.52 mA (1.9%)       616 mA
-Worst ``VSS`` pad               10.86 mA          13.58 mA (52.7%)      25.8 mA
+``VDD`` static drop             2.73 mV (0.25%)   3.41 mV (0.32%)       2% (21.6 mV)
+``VSS`` static drop             2.08 mV (0.19%)   2.60 mV (0.24%)       2% (21.6 mV)
+Worst wire or via                                 36.7% of the bound    the bound
+Worst ``VDD`` pad                                 11.10 mA (1.8%)       616 mA
+Worst ``VSS`` pad                                 12.89 mA (50.1%)      25.8 mA
 ==============================  ================  ====================  ==============
 
 The bound is 70% of the DC limit. Feeding each rail at all six pads matters.
 With the single pad per rail of run ``route_margins``, the ``VDD`` drop at
-the whole-run power was 7.79 mV, and that pad carried all 21.9 mA at 1.25
-times that power. Fed at six pads, the same power gives 2.55 mV.
+that run's whole-run power (24.3 mW) was 7.79 mV, and that pad carried all
+21.9 mA at 1.25 times that power.
 
 .. figure:: images/lough_pmx_ir_drop.png
    :width: 300px
 
-   Static drop of ``VDD`` at peak power, worst per 10 um square, from the
-   scratch run on the route_margins database with all pads as pins. The SRAM
-   columns show only their pin nodes. Drawn by ``scripts/plot_ir.py``.
+   Static drop of ``VDD`` at peak power, worst per 10 um square, in run
+   ``route_eco_hold``. The SRAM columns show only their pin nodes. Drawn by
+   ``scripts/plot_ir.py``.
 
 The drop is largest in the logic strip between the mid-height pads and the
 end pads, and the ends of the core sit near the pads' potential.
@@ -84,24 +76,25 @@ Supply pads
 
 The mid-height pads carry about 30% of their rail each and the end pads
 about 10%. The east ``VSS`` pad is the most loaded against its limit,
-because the VSS pad's limit is set by a single row of 92 Via3 cuts.
+because the VSS pad's limit is set by a single row of 92 Via3 cuts. The
+currents are at 1.25 times peak power.
 
-====================  =====  ========  ========  =====  ============
-Pad                   Side   At peak   At 1.25x  Share  Of the bound
-====================  =====  ========  ========  =====  ============
-``u_pad_vdd_west0``   West   9.22 mA   11.52 mA  29.7%  1.9%
-``u_pad_vdd_east0``   East   9.17 mA   11.46 mA  29.6%  1.9%
-``u_pad_vdd_north0``  North  3.04 mA   3.80 mA   9.8%   0.6%
-``u_pad_vdd_north1``  North  3.06 mA   3.82 mA   9.9%   0.6%
-``u_pad_vdd_south0``  South  3.15 mA   3.93 mA   10.1%  0.6%
-``u_pad_vdd_south1``  South  3.38 mA   4.23 mA   10.9%  0.7%
-``u_pad_vss_west0``   West   10.32 mA  12.90 mA  33.3%  50.1%
-``u_pad_vss_east0``   East   10.86 mA  13.58 mA  35.0%  52.7%
-``u_pad_vss_north0``  North  2.00 mA   2.50 mA   6.5%   9.7%
-``u_pad_vss_north1``  North  2.09 mA   2.62 mA   6.8%   10.2%
-``u_pad_vss_south0``  South  2.82 mA   3.52 mA   9.1%   13.7%
-``u_pad_vss_south1``  South  2.91 mA   3.64 mA   9.4%   14.1%
-====================  =====  ========  ========  =====  ============
+====================  =====  ========  =====  ============
+Pad                   Side   At 1.25x  Share  Of the bound
+====================  =====  ========  =====  ============
+``u_pad_vdd_west0``   West   11.10 mA  29.9%  1.8%
+``u_pad_vdd_east0``   East   10.94 mA  29.5%  1.8%
+``u_pad_vdd_north0``  North  3.92 mA   10.6%  0.6%
+``u_pad_vdd_north1``  North  3.94 mA   10.6%  0.6%
+``u_pad_vdd_south0``  South  3.55 mA   9.6%   0.6%
+``u_pad_vdd_south1``  South  3.69 mA   9.9%   0.6%
+``u_pad_vss_west0``   West   12.52 mA  33.7%  48.6%
+``u_pad_vss_east0``   East   12.89 mA  34.7%  50.1%
+``u_pad_vss_north0``  North  2.70 mA   7.3%   10.5%
+``u_pad_vss_north1``  North  2.81 mA   7.6%   10.9%
+``u_pad_vss_south0``  South  3.10 mA   8.3%   12.0%
+``u_pad_vss_south1``  South  3.11 mA   8.4%   12.1%
+====================  =====  ========  =====  ============
 
 The bound of a ``VDD`` pad is 616 mA (70% of 880 mA) and that of a ``VSS``
 pad 25.8 mA (70% of 36.8 mA).
@@ -111,32 +104,31 @@ Straps and vias
 
 The table lists the worst segment or via of each layer at 1.25 times peak
 power. On Metal3 to Metal5 and on TopMetal1 the worst item is a rail of the
-pad ring, which carries the ``VDD`` pads' current to the straps of their
-neighbours.
+pad ring.
 
 =========  ================  ============  ===========================================
 Layer      At 1.25x          Of the bound  Item
 =========  ================  ============  ===========================================
-Metal1     0.305 mA/um       43.6%         Cell pin (``sg13g2_buf_2``, 0.26 um)
-Via1       0.021 mA per cut  7.4%          12-cut array of a rail's stacked via
+Metal1     0.255 mA/um       36.7%         Cell pin (``sg13g2_nand3_1``, 0.26 um)
+Via1       0.019 mA per cut  6.9%          12-cut array of a rail's stacked via
 Metal2     0.035 mA/um       2.5%          Via landing
-Via2       0.013 mA per cut  4.7%          12-cut array
-Metal3     0.088 mA/um       6.3%          Pad ring rail, 18 um
-Via3       0.013 mA per cut  4.7%          12-cut array
-Metal4     0.088 mA/um       6.3%          Pad ring rail, 15.8 um
-Via4       0.014 mA per cut  5.0%          60-cut array of an SRAM pin's stacked via
-Metal5     0.088 mA/um       6.3%          Pad ring rail, 18 um
-TopVia1    0.025 mA per cut  2.5%          5-cut array
-TopMetal1  0.862 mA/um       8.2%          Pad ring rail at a corner cell
-TopVia2    0.345 mA per cut  4.9%          10-cut array on the core ring
-TopMetal2  0.430 mA/um       3.8%          Core strap, 5 um
+Via2       0.011 mA per cut  4.0%          12-cut array
+Metal3     0.084 mA/um       6.0%          Pad ring rail, 18 um
+Via3       0.011 mA per cut  4.0%          12-cut array
+Metal4     0.084 mA/um       6.0%          Pad ring rail, 15.8 um
+Via4       0.014 mA per cut  5.1%          60-cut array of an SRAM pin's stacked via
+Metal5     0.084 mA/um       6.0%          Pad ring rail, 18 um
+TopVia1    0.021 mA per cut  2.2%          5-cut array
+TopMetal1  0.909 mA/um       8.7%          Pad ring rail at a corner cell
+TopVia2    0.327 mA per cut  4.7%          10-cut array on the core ring
+TopMetal2  0.408 mA/um       3.6%          Core strap, 5 um
 =========  ================  ============  ===========================================
 
 Sources of the figures
 ======================
 
 Every power figure rests on the cells' and the SRAM's slow-corner Liberty.
-The SRAM's share (9.17 mW at peak) rests on the SRAM's Liberty power alone,
+The SRAM's share (9.04 mW at peak) rests on the SRAM's Liberty power alone,
 which gives a fixed energy per access (32 pJ for a read). The drop and every
 current carry that share too.
 
@@ -171,10 +163,6 @@ The picture is drawn from the same folder::
 Open points
 ===========
 
-* The sign-off's power window is not set, so ``make signoff`` still
-  reports the whole-run power (24.3 mW) and its drop.
-* The figures are from the scratch run, not from a full flow run with the
-  new supply pins.
 * pdngen adds no strap to a ``VDD`` pad, whose TopMetal2 obstruction covers
   its ``VDD`` rail. A ``VDD`` pad's current reaches the core ring through the
   pad ring's rails and the straps of the neighbouring cells, which the

@@ -26,6 +26,9 @@ route_margins           sign-off    -1.294    -8.02     -0.077    0         0   
 route_eco               detailed    +1.390    0.00      -0.088    0         0       (none)
                         route
 route_eco_shift         sign-off    +0.536    0.00      +0.025    0         0       408,661
+route_eco_fanout        sign-off    (none)    0.00      -0.107    0         0       (none)
+                        (stopped)
+route_eco_hold          sign-off    +0.842    0.00      +0.051    0         0       409,242
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -41,4 +44,6 @@ slow corner, the DRC count is the kit's deck, and the cell area is that of
 the final database, fillers aside. Each record gives its sign-off run.
 ``route_eco`` had no sign-off run: its figures are the flow's own, one corner
 a session on its extraction (``make timing``), and its DRC count is the
-detailed router's.
+detailed router's. The sign-off of ``route_eco_fanout`` was stopped after
+its timing, electrical and antenna checks, so its setup slack and area were
+not taken.
