@@ -34,7 +34,7 @@ The RTL was changed once after its freeze, because the route_margins report show
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | `route_eco_hold` |
 | Power at the sustained x4 workload, slow corner |  | 58.4 mW, of which 26.3 mW in the pads and 9.0 mW in the SRAMs | `route_eco_hold` |
 | Static IR drop at peak power | 1.6% per core rail | 0.25% (2.7 mV) on VDD, fed at all six pads | `route_eco_hold` |
-| Current density at 1.25 times peak power | 70% of the DC limit | worst wire 36.5% of the bound; worst pad 50% (a VSS pad's Via3 row) | `route_eco_hold`, `scripts/check_current_density` |
+| Current density at 1.25 times peak power | 70% of the DC limit | worst wire 36.7% of the bound; worst pad 50.1% (a VSS pad's row of Via3 cuts) | `route_eco_hold`, `scripts/check_current_density` |
 | Global-route overflow | 0 | 0 | `route_eco_hold` |
 | DRC, density rules included | no violation | none | `route_eco_hold` |
 | LVS | every pin and port on its net | pass | `route_eco_hold` |
@@ -58,7 +58,7 @@ which runs the model's cases, the latency check, `signoff run --only lock,design
 
 `make signoff` builds the GDS if needed and then runs the full `signoff run` into `build/signoff/lough_pmx`, the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics (`make sdf`, `make sim-sdf`), the current-density check on the sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check. It ends with a line of passed and failed steps. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. A clean build to GDS takes about two hours on eight threads, half of it in the two detailed routes, and the sign-off with the simulations about 40 minutes.
 
-The flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes, and routing of the changes) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff`, as the integration notes list them. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count.
+The flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes in a func and a shift session, then a new detailed route) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-capture`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff`, as the integration notes list them. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count and is part of each stage's inputs.
 
 | Folder | Contents |
 |---|---|
@@ -71,5 +71,5 @@ The flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `mak
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | latency, floorplan, netlist-simulation and current-density checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, integration notes and the design review |
+| `doc/` | specification, interface, integration notes, pinout, power integrity and the design review |
 | `runs/` | run table and records |
