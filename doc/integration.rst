@@ -330,6 +330,31 @@ and per supply, before it is written. The target does not run DRC or LVS on
 the GDS, which is the work of sign-off, and it checks neither the abstract
 nor the timing models against the netlist.
 
+Test results on the final netlist
+=================================
+
+These simulations ran on the final netlist of run |final_run| with
+``make signoff``, in Icarus with the kit's cell models and the project's
+SRAM model.
+
+==========================================  ==========  ==========  ==========
+Simulation                                  No delays   Slow SDF    Fast SDF
+==========================================  ==========  ==========  ==========
+Scan shift through all 16 chains            pass        pass        pass
+Scan capture against the RTL, 8 patterns    pass        pass        pass
+BIST, clean and a stuck cell per channel    pass        pass        pass
+Four-state reset, no unknown control pin    pass        pass        pass
+==========================================  ==========  ==========  ==========
+
+The SDF files are written by ``flow/sdf.tcl`` from sign-off's parasitics,
+one corner a session. Shift and capture run at 40 ns at both corners, and
+the functional clock runs at 10 ns with the slow SDF and at 7.272 ns with
+the fast one. Icarus runs no timing checks, so setup and hold rest on the
+static timing of sign-off alone. The SDF is adapted for Icarus as
+``scripts/netlist_sim.py`` states: conditional delays take their
+unconditional twin, the SRAM's per-bit delays are merged, and wires to the
+chip's ports and bond pads are left out.
+
 Open items
 ==========
 
