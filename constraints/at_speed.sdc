@@ -1,10 +1,14 @@
 # At-speed clocks and interfaces
 
 # Core clock
-create_clock -name clk -period 7.272 [get_ports clk]
+# The 150 MHz grade sets CORE_PERIOD and PAT_PERIOD in the environment, and
+# every bound below that is one core period follows the core clock.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne "" ? $::env(CORE_PERIOD) : 7.272}]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Pattern-link clock
-create_clock -name pat_clk -period 14.5 [get_ports pat_clk]
+set pat_period [expr {[info exists ::env(PAT_PERIOD)] && $::env(PAT_PERIOD) ne "" ? $::env(PAT_PERIOD) : 14.5}]
+create_clock -name pat_clk -period $pat_period [get_ports pat_clk]
 
 # SPI clock
 create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
@@ -48,35 +52,35 @@ set_multicycle_path -hold 1 -to [get_ports {bist_done bist_fail}]
 
 # Pattern link to core
 # Bound the Gray pointer, the frame toggle and the buffer entries they qualify to one core period, and drop hold, since pat_clk has no fixed phase to clk.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pat_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pat_clk] -to [get_clocks clk]
 
 # SPI to core
 # Bound the request toggle, the held command, address and data, and rst_n at the core's reset synchronizer to one core period, and drop hold, since spi_sck has no fixed phase to clk.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # Core to SPI
 # Bound the acknowledge toggle and the held response to one core period, and drop hold, since spi_sck has no fixed phase to clk.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
 # Core to pattern link
 # Bound the scan chain's step from a clk lockup latch into the pattern domain to one core period, and drop hold, since pat_clk has no fixed phase to clk and scan_en is low.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pat_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pat_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pat_clk]
 
 # Reset of the pattern link
 # Bound the assertion of rst_n at the pattern-domain reset synchronizer to one core period, and drop hold, since its release is synchronized to pat_clk.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pat_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pat_clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks pat_clk]
 
 # Reset of the edge link
 # Bound the assertion of rst_n at the clk_half reset synchronizer to one core period, and drop hold, since its release is synchronized to clk_half.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_half]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_half]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_half]
 
 # Scan steps into the edge-link registers
 # Bound the step from the pattern and SPI lockup latches into the edge-link registers to one core period, and drop hold. These paths carry data only in shift mode, where all trees run on clk, and pat_clk and spi_sck have no fixed phase to clk_half.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks {pat_clk spi_sck}] -to [get_clocks clk_half]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {pat_clk spi_sck}] -to [get_clocks clk_half]
 set_false_path -hold -from [get_clocks {pat_clk spi_sck}] -to [get_clocks clk_half]

@@ -164,3 +164,11 @@ proc extract_corners {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Run a step that the release's settings add
+proc run_release_step {name} {
+  if {[dict exists $::release_steps $name]} {
+    puts "release step $name: [dict get $::release_steps $name]"
+    uplevel #0 [list source [dict get $::release_steps $name]]
+  }
+}

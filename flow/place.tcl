@@ -8,6 +8,7 @@ read_libraries
 read_constraints
 source $rc_script
 set_dont_use $dont_use
+run_release_step before_repair
 
 # Repair slew, capacitance and fanout
 # The functional constraints hold the test pins at 0, which hides the 3,100
@@ -32,6 +33,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 check_supplies
+run_release_step after_placement
 
 # Report area, timing and setup findings
 estimate_parasitics -placement

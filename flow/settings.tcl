@@ -109,3 +109,13 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 
 # Placement
 set place_density 0.65
+
+# Steps that only another release runs, by name
+set release_steps {}
+
+# Another release's settings
+# The 150 MHz grade names its settings in RELEASE_SETTINGS. They override
+# the values above and may add steps, which release 1.0 never runs.
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}

@@ -223,6 +223,23 @@ def is_label(line, block_length):
     return block_length > 1 and "." not in line and len(line.split()) <= 6
 
 
+# Read a period that the constraints take from the environment or default
+# The form is the one constraints/at_speed.sdc uses for CORE_PERIOD and
+# PAT_PERIOD, so that the 150 MHz grade's bounds read as numbers here too.
+ENVIRONMENT_SETTING = re.compile(
+    r'^\[expr \{\[info exists ::env\((\w+)\)\] && \$::env\(\1\) ne "" \? \$::env\(\1\) : ([0-9.]+)\}\]$')
+variables = {}
+
+
+def setting_value(word):
+    if NUMBER.match(word):
+        return word
+    match = ENVIRONMENT_SETTING.match(word)
+    if match:
+        return os.environ.get(match.group(1)) or match.group(2)
+    return None
+
+
 # Read the mode's SDC and every file it sources, with each exception's reason
 def read_source(path, found, seen):
     real = os.path.realpath(path)
@@ -249,6 +266,13 @@ def read_source(path, found, seen):
                 paragraph_label = run[0] if is_label(run[0], 2) else ""
             run = []
         words = split_words(stripped)
+        if words[0] == "set" and len(words) == 3:
+            value = setting_value(words[2])
+            if value is not None:
+                variables[words[1]] = value
+                report(f"{words[1]} = {value}")
+            continue
+        words = [variables.get(word[1:], word) if word.startswith("$") else word for word in words]
         if words[0] == "source":
             match = re.match(r"^\[file join \[file dirname \[info script\]\] (\S+)\]$", words[-1])
             if match:
