@@ -14,6 +14,17 @@ FLOW_DIR ?= build/flow
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 export THREADS NETLIST SDC FLOW_DIR SYNTH_DIR
 
+# Release settings and clock periods
+# Release 1.0 sets none of these. The 150 MHz grade names its settings file,
+# whose folder holds its own steps, and its periods, which the constraints
+# read from the environment.
+RELEASE_SETTINGS ?=
+CORE_PERIOD ?=
+PAT_PERIOD ?=
+RELEASE_STEPS := $(if $(RELEASE_SETTINGS),$(sort $(wildcard $(dir $(RELEASE_SETTINGS))*.tcl)))
+GRADE := $(if $(CORE_PERIOD), CORE_PERIOD=$(CORE_PERIOD) PAT_PERIOD=$(PAT_PERIOD))
+export RELEASE_SETTINGS CORE_PERIOD PAT_PERIOD
+
 OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
@@ -27,7 +38,7 @@ KIT_VIEWS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
   $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(FLOW_DIR)/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/setRC.tcl
-STAGE_COMMON := flow/settings.tcl flow/common.tcl $(KIT_VIEWS)
+STAGE_COMMON := flow/settings.tcl flow/common.tcl $(RELEASE_SETTINGS) $(KIT_VIEWS)
 CONSTRAINTS := $(sort $(SDC) $(wildcard constraints/*.sdc))
 
 # Copy the SRAM's slow view with a usable output load limit
@@ -74,28 +85,28 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 
 # Floorplan and pad ring
 $(STAMPS)/floorplan: flow/floorplan.tcl $(STAGE_COMMON) $(NETLIST) FORCE
-	$(call stamp,floorplan THREADS=$(THREADS))
+	$(call stamp,floorplan THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,flow/floorplan.tcl)
 
 # Power grid
 $(STAMPS)/pdn: flow/pdn.tcl $(STAGE_COMMON) $(FLOW_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp,pdn THREADS=$(THREADS))
+	$(call stamp,pdn THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/2_2_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,flow/pdn.tcl)
 
 # Global placement
 $(STAMPS)/gpl: flow/gpl.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,gpl THREADS=$(THREADS))
+	$(call stamp,gpl THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/3_1_gpl.odb: $(STAMPS)/gpl
 	$(call run_stage,flow/gpl.tcl)
 
 # Repair and detailed placement
-$(STAMPS)/place: flow/place.tcl flow/picture.py $(STAGE_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_1_gpl.odb FORCE
-	$(call stamp,place THREADS=$(THREADS))
+$(STAMPS)/place: flow/place.tcl flow/picture.py $(RELEASE_STEPS) $(STAGE_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_1_gpl.odb FORCE
+	$(call stamp,place THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/3_2_place.odb: $(STAMPS)/place
 	$(call run_stage,flow/place.tcl)
@@ -107,7 +118,7 @@ check-floorplan: $(CHECK_ODB)
 
 # Checks that continuous integration runs
 .PHONY: test test-model test-latency test-signoff test-flow test-eco
-TEST_STEPS := test-model test-latency test-signoff test-flow test-eco
+TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150
 
 test:
 	@passed=0; failed=0; \
@@ -168,14 +179,14 @@ CORNER_COMMON := $(STAGE_COMMON) flow/corners.tcl $(CORNER_VIEWS)
 
 # Clock tree and timing repair
 $(STAMPS)/cts: flow/cts.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_2_place.odb FORCE
-	$(call stamp,cts THREADS=$(THREADS))
+	$(call stamp,cts THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,flow/cts.tcl)
 
 # Global route with slew, capacitance, setup and antenna repair
 $(STAMPS)/grt: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/4_1_cts.odb FORCE
-	$(call stamp,grt THREADS=$(THREADS))
+	$(call stamp,grt THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_1_grt.odb: export ROUTE_STEP := global
 $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/grt
@@ -183,28 +194,28 @@ $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/grt
 
 # Hold repair on the global routes, one corner a session
 $(STAMPS)/hold_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call stamp,hold_slow THREADS=$(THREADS))
+	$(call stamp,hold_slow THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_2_hold_slow.odb: export HOLD_STEP := slow
 $(FLOW_DIR)/5_2_hold_slow.odb: $(STAMPS)/hold_slow
 	$(call run_stage,flow/hold.tcl)
 
 $(STAMPS)/hold_shift_slow: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_2_hold_slow.odb FORCE
-	$(call stamp,hold_shift_slow THREADS=$(THREADS))
+	$(call stamp,hold_shift_slow THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_3_hold_shift_slow.odb: export HOLD_STEP := shift_slow
 $(FLOW_DIR)/5_3_hold_shift_slow.odb: $(STAMPS)/hold_shift_slow
 	$(call run_stage,flow/hold.tcl)
 
 $(STAMPS)/hold_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_3_hold_shift_slow.odb FORCE
-	$(call stamp,hold_fast THREADS=$(THREADS))
+	$(call stamp,hold_fast THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_4_hold_fast.odb: export HOLD_STEP := fast
 $(FLOW_DIR)/5_4_hold_fast.odb: $(STAMPS)/hold_fast
 	$(call run_stage,flow/hold.tcl)
 
 $(STAMPS)/hold_shift_fast: flow/hold.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_4_hold_fast.odb FORCE
-	$(call stamp,hold_shift_fast THREADS=$(THREADS))
+	$(call stamp,hold_shift_fast THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_5_hold_shift_fast.odb: export HOLD_STEP := shift_fast
 $(FLOW_DIR)/5_5_hold_shift_fast.odb: $(STAMPS)/hold_shift_fast
@@ -212,7 +223,7 @@ $(FLOW_DIR)/5_5_hold_shift_fast.odb: $(STAMPS)/hold_shift_fast
 
 # Filler cells and detailed route
 $(STAMPS)/route: flow/route.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_5_hold_shift_fast.odb FORCE
-	$(call stamp,route THREADS=$(THREADS))
+	$(call stamp,route THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/5_6_route.odb: export ROUTE_STEP := detail
 $(FLOW_DIR)/5_6_route.odb: $(STAMPS)/route
@@ -220,14 +231,14 @@ $(FLOW_DIR)/5_6_route.odb: $(STAMPS)/route
 
 # Repair on the extracted routes in func, then hold in shift, and route the changes
 $(STAMPS)/eco_func: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/5_6_route.odb FORCE
-	$(call stamp,eco_func THREADS=$(THREADS))
+	$(call stamp,eco_func THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/6_1_eco_func.odb: export ECO_STEP := func
 $(FLOW_DIR)/6_1_eco_func.odb: $(STAMPS)/eco_func
 	$(call run_stage,flow/eco.tcl)
 
 $(STAMPS)/eco: flow/eco.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_1_eco_func.odb FORCE
-	$(call stamp,eco THREADS=$(THREADS))
+	$(call stamp,eco THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/6_1_eco.odb: export ECO_STEP := shift
 $(FLOW_DIR)/6_1_eco.odb: $(STAMPS)/eco
@@ -251,7 +262,7 @@ timing:
 
 # Final database
 $(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
-	$(call stamp,finish THREADS=$(THREADS))
+	$(call stamp,finish THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call run_stage,flow/finish.tcl)
@@ -271,7 +282,7 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 # filled by flow/fill.py, because the kit's filler had not finished them after
 # 25 minutes on this die.
 $(STAMPS)/gds: $(FLOW_DIR)/6_final.odb flow/stream.py flow/fill.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
-	$(call stamp,gds THREADS=$(THREADS))
+	$(call stamp,gds THREADS=$(THREADS)$(GRADE))
 
 # Stream a final database, add the seal ring and fill, in flow folder $(1)
 define stream_and_fill
@@ -359,7 +370,12 @@ sdf:
 # Shift and capture run at 40 ns at both corners. The slow corner's functional
 # clock runs at SLOW_PERIOD, because the SDF carries no clock uncertainty or
 # derate, and the functional runs check behaviour, not timing.
+# Release 2.0 runs every functional clock at its own 6.666 ns, the slow
+# corner's too, and builds in its own folder, so that its runs and release
+# 1.0's can go side by side.
 SLOW_PERIOD ?= 10
+SIM_PERIOD_ARGS ?=
+SIM_BUILD ?= build/netlist_sims
 SLOW_SDF := --sdf $(SDF_DIR)/6_final_slow.sdf --delays max
 FAST_SDF := --sdf $(SDF_DIR)/6_final_fast.sdf --delays min
 SDF_SIMS := sim-scan-slow sim-scan-fast sim-capture-slow sim-capture-fast \
@@ -368,35 +384,51 @@ SDF_SIMS := sim-scan-slow sim-scan-fast sim-capture-slow sim-capture-fast \
 sim-sdf: sdf
 	$(MAKE) --no-print-directory -k $(SDF_SIMS)
 sim-scan-slow:
-	$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST) $(SLOW_SDF) --build build/netlist_sims/scan_slow
+	$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST) $(SLOW_SDF) --build $(SIM_BUILD)/scan_slow
 sim-scan-fast:
-	$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/scan_fast
+	$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST) $(FAST_SDF) --build $(SIM_BUILD)/scan_fast
 sim-capture-slow:
-	$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST) $(SLOW_SDF) --bist-period $(SLOW_PERIOD) --build build/netlist_sims/capture_slow
+	$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST) $(SLOW_SDF) --bist-period $(SLOW_PERIOD) --build $(SIM_BUILD)/capture_slow
 sim-capture-fast:
-	$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/capture_fast
+	$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST) $(FAST_SDF) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/capture_fast
 sim-bist-slow:
-	$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build build/netlist_sims/bist_slow
+	$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build $(SIM_BUILD)/bist_slow
 sim-bist-fast:
-	$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/bist_fast
+	$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST) $(FAST_SDF) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/bist_fast
 sim-reset-slow:
-	$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build build/netlist_sims/reset_slow
+	$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(SLOW_SDF) --period $(SLOW_PERIOD) --build $(SIM_BUILD)/reset_slow
 sim-reset-fast:
-	$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(FAST_SDF) --build build/netlist_sims/reset_fast
+	$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(FAST_SDF) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/reset_fast
 .PHONY: signoff signoff-steps signoff-lough_pmx signoff-lough_pmx_channel_mask
 
-# Sign off release 1.0, then build and sign off release 1.1
+# Sign off the three releases
+# Releases 1.0 and 2.0 build side by side, each at its own thread count.
 # Release 1.1's ECO times the nets that it does not touch on release 1.0's
-# sign-off extraction, so the two run in this order. Release 1.1 runs even
-# when a step of release 1.0 fails, so that one run lists every miss.
+# sign-off extraction, so it follows release 1.0's sign-off. Release 2.0's
+# sign-off compares its footprint with release 1.0's final database, so it
+# waits for that too. A release runs on when another fails, so that one run
+# lists every miss.
 signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-releases || status=1; \
+	echo "signoff: releases 1.0, 1.1 and 2.0 in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	exit $$status
+
+.PHONY: signoff-releases signoff-1.x
+signoff-releases: signoff-1.x signoff-lough_pmx_150
+
+signoff-1.x: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lough_pmx || status=1; \
 	$(MAKE) --no-print-directory signoff-lough_pmx_channel_mask || status=1; \
 	exit $$status
 
+# Release 1.0 must be the design that was signed off
 signoff-lough_pmx: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory signoff-steps
+	@status=0; \
+	scripts/check_release_hashes $(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory signoff-steps || status=1; \
+	exit $$status
 
 # Steps of one design's sign-off, on a database that is already built
 signoff-steps:
@@ -404,14 +436,14 @@ signoff-steps:
 	@passed=0; failed=0; \
 	for step in \
 	    "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS)" \
-	    "$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST)" \
-	    "$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST)" \
-	    "$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST)" \
-	    "$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST)" \
+	    "$(SIM_SCRIPTS)/sim_scan $(FINAL_NETLIST) --build $(SIM_BUILD)/scan" \
+	    "$(SIM_SCRIPTS)/sim_capture $(FINAL_NETLIST) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/capture" \
+	    "$(SIM_SCRIPTS)/sim_bist $(FINAL_NETLIST) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/bist" \
+	    "$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/reset" \
 	    "$(MAKE) --no-print-directory -k -j $(THREADS) sim-sdf" \
 	    "scripts/check_current_density $(FLOW_DIR)/6_final.odb $(SIGNOFF_DIR)/ir" \
 	    "openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/6_final.odb" \
-	    "$(SIM_SCRIPTS)/check_latency"; do \
+	    "$(SIM_SCRIPTS)/check_latency $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/latency"; do \
 	  echo "signoff: $$step"; \
 	  if $$step; then \
 	    passed=$$((passed + 1)); \
@@ -507,3 +539,6 @@ handoff: $(HANDOFF_VIEWS)
 
 # Release 1.1, built as an ECO on release 1.0's final database
 include eco/channel_mask/rules.mk
+
+# Release 2.0, the 150 MHz grade, built from release 1.1's sources
+include flow/speed_150/rules.mk
