@@ -408,9 +408,13 @@ sim-reset-fast:
 # sign-off compares its footprint with release 1.0's final database, so it
 # waits for that too. A release runs on when another fails, so that one run
 # lists every miss.
+# Release 1.0's recorded hashes come from builds at 8 threads, so make
+# signoff pins that count for releases 1.0 and 1.1. Release 2.0 takes
+# SPEED_THREADS, 7 unless given, which fills 15 cores with the two builds.
+RELEASE_THREADS := 8
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-releases || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-releases THREADS=$(RELEASE_THREADS) || status=1; \
 	echo "signoff: releases 1.0, 1.1 and 2.0 in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 

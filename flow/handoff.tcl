@@ -170,10 +170,55 @@ switch -- $step {
     puts "handoff: writing the timing model at $corner"
     read_corner $corner
 
+    # Copy the constraints without the board driver
+    # OpenSTA keeps a driving cell once it is set, and a later
+    # set_input_transition or set_drive changes no delay, so the model reads
+    # a copy of constraints/ without its set_driving_cell lines. Its arcs then
+    # start from an ideal edge on each input pin. The shipped SDC keeps the
+    # driver, because it is the card's.
+    set model_sdc_dir $work_dir/model_sdc
+    file mkdir $model_sdc_dir
+    set removed {}
+    foreach path [lsort [glob constraints/*.sdc]] {
+      set file [open $path]
+      set lines [split [read -nonewline $file] \n]
+      close $file
+      set kept {}
+      set number 0
+      foreach line $lines {
+        incr number
+        if {[regexp {^\s*set_driving_cell\M} $line]} {
+          if {[string index [string trimright $line] end] eq "\\"} {
+            utl::error FLW 89 "$path line $number continues set_driving_cell on the next line, which this step does not take out"
+          }
+          lappend removed "[file tail $path] line $number"
+        } else {
+          lappend kept $line
+        }
+      }
+      set file [open $model_sdc_dir/[file tail $path] w]
+      puts $file [join $kept \n]
+      close $file
+    }
+    if {[llength $removed] == 0} {
+      utl::error FLW 108 "constraints/ holds no set_driving_cell line, so the board driver cannot be taken out of the model"
+    }
+    puts "handoff: board driver taken out at [join $removed {, }]"
+
     # Read the functional constraints on the built clock tree
-    set sdc constraints/func.sdc
+    set sdc $model_sdc_dir/func.sdc
     set ::clock_tree_built 1
     read_constraints
+
+    # Stop on any drive, driving cell or input transition left on an input
+    set session_sdc $model_sdc_dir/session_$corner.sdc
+    write_sdc -no_timestamp $session_sdc
+    set file [open $session_sdc]
+    set drives [regexp -all -inline -line {^set_(?:driving_cell|drive|input_transition)\M.*$} [read $file]]
+    close $file
+    if {[llength $drives] > 0} {
+      utl::error FLW 109 "The model's constraints still drive [llength $drives] inputs, see $session_sdc:\n[join [lrange $drives 0 4] \n]"
+    }
 
     # Time edge_clk as the divider's output from clk
     # write_timing_model relates an output only to clocks defined on ports, so

@@ -59,4 +59,57 @@ Assertion ``phase_copies_match``         channel 3's divider phase copy fed ``~p
 ``scripts/compare_models``               the slow model of that run as release 1.0 wrote it,  exit 1, 6 misses, "clk rise to edge_clk
                                          with arcs of ``edge_clk`` from itself                rise: 6.709 ns in the netlist, missing
                                                                                               from the model"
+``scripts/compare_models``               the slow model of run ``route_rebuild`` written      exit 1, "MISS setup of pat_data[3] (rise)
+                                         without the board driver, with the setup of          against pat_clk rise: model 2.998 ns,
+                                         ``pat_data[3]`` (rise) 10 ps higher, from ``sed -i   netlist 2.988 ns, +10.0 ps against 5 ps
+                                         's/values("2.98845")/values("2.99845")/'`` on a      allowed" and "FAIL: 1 miss at 1 corner"
+                                         copy
+``scripts/compare_models``               the slow model of run ``route_rebuild`` as release   exit 1, "165 arcs compared, 130 misses"
+                                         1.0.1 wrote it, with the board driver
+``scripts/compare_models``               ``--sdc`` on a copy of ``constraints/`` without the  exit 1, "... holds no set_driving_cell
+                                         ``set_driving_cell`` line                            line, so the board driver cannot be taken
+                                                                                              out"
+``scripts/compare_models``               ``--sdc`` on a copy of ``constraints/`` with the     exit 1, "margins.sdc line 14 continues
+                                         ``set_driving_cell`` line split over two lines       set_driving_cell on the next line"
+``scripts/compare_models``               ``--sdc`` on a copy of ``constraints/`` with         exit 1, FLW-0110, "The constraints still
+                                         ``set_input_transition 0.2 [all_inputs]`` added      drive 42 inputs"
+``flow/handoff.tcl``, model step         ``constraints/`` without the ``set_driving_cell``    FLW-0108 "constraints/ holds no
+                                         line, split over two lines, or with                  set_driving_cell line", FLW-0089 and
+                                         ``set_input_transition 0.2 [all_inputs]`` added      FLW-0109 "The model's constraints still
+                                         (copies read in a folder of their own)               drive 42 inputs", no model written
+``scripts/sim_reset_xcheck --period``    a copy of the harness that ignores ``+period_ns``,   exit 1, "the harness ran the core clock at
+                                         run with ``--period 6.666`` on release 1.1's final   7.272 ns, not at 6.666 ns"
+                                         netlist
+``scripts/check_latency --period``       a copy of the harness with ``CLK_PERIOD`` renamed    exit 1, "tests/latency/pmx_latency_tb.sv
+                                                                                              sets no CLK_PERIOD"
+``scripts/check_release_hashes``         a copy of the final DEF and netlist of run           exit 1, "... 6_final.def: f801577257a6...,
+                                         ``route_rebuild`` with one antenna diode of the DEF  recorded 8238727718f3..., DIFFERS" and "1
+                                         moved by one site                                    of 2 files missing or different from
+                                                                                              release 1.0"
+``scripts/check_floorplan.py``           spare cells section, the spare database below with   exit 1, "tie cell spare_c07_tielo_0 drives
+                                         a ninth pin moved onto tie cell                      9 pins, more than 8"
+                                         ``spare_c07_tielo_0``
+``scripts/check_floorplan.py``           spare cells section, the spare database below        exit 1, "cluster 12 has no aoi21, expected
+                                         without ``spare_c12_aoi21_0``                        1"
+``scripts/check_floorplan.py``           spare cells section, the spare database below with   exit 1, "west clusters 09 and 11 are 279.7
+                                         west cluster 10 placed at the height of cluster 11   um apart, more than 225.0 um"
+``scripts/check_floorplan.py``           spare cells section, the spare database below with   exit 1, "input spare_c00_dff_0/CLK is not
+                                         the ``CLK`` pins of its 88 spare flip-flops left     connected" and "88 problems with the spare
+                                         open                                                 cells' pins and dont_touch in all"
+``scripts/check_floorplan.py``           scan chains section, the spare database below with   exit 1, "spare flip-flop spare_c05_dff_1
+                                         ``spare_c05_dff_1`` left out of ``spare_flops``      is missing from spare_flops", and the
+                                                                                              chain rule fails it
+``scripts/check_floorplan.py``           scan chains section, the spare database below with   exit 1, "spare_c44_dff_0 of spare_flops is
+                                         ``spare_c44_dff_0``, which it does not hold, added   not in the database"
+                                         to ``spare_flops``
 =======================================  ===================================================  ==========================================
+
+The rows of the spare cells ran on a copy of release 1.0's placed database of
+run ``route_rebuild``, to which a scratch OpenROAD session added 44 clusters
+with the kinds and counts of the 150 MHz change plan, three ``sg13g2_tielo``
+and one ``sg13g2_tiehi`` cell each. They stand in two columns of 22, a quarter
+of the logic strip on each side of its middle, and were legalized with the
+design held. A settings file named by ``RELEASE_SETTINGS`` gave
+``spare_clusters`` 44, ``spare_pitch`` 150 um, ``spare_pin_clearance`` 40 um
+and the 88 spare flip-flops in ``spare_flops``. With it the database as built
+passes all eight sections ("8 passed, 0 failed").

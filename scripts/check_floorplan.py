@@ -1,5 +1,6 @@
 # Floorplan and scan check
 
+import math
 import os
 import re
 import sys
@@ -42,6 +43,17 @@ SIGNAL_TOP_LAYER = "Metal5"
 CHAINS = 16
 SHIFT_PINS = {"test_mode": 1, "scan_en": 1, "rst_n": 1}
 
+# Spare clusters of a release that defines them
+# On each side of the logic strip's middle, neighbouring clusters may stand
+# 1.5 planned pitches apart and the end clusters one pitch from the core's
+# edge. A cluster lands a few rows from its planned place in the free sites,
+# and staggered columns start up to 0.75 pitch from an edge.
+SPARE_SETTINGS = ("spare_clusters", "spare_pitch", "spare_pin_clearance", "spare_kinds", "spare_flops")
+SPARE_NAME = re.compile(r"spare_c(\d{2})_([a-z0-9]+)_(\d+)$")
+SPARE_TIES = {"tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
+SPARE_GAP = 1.5
+SPARE_END_GAP = 1.0
+
 failures = {}
 section = "setup"
 
@@ -83,6 +95,13 @@ design.evalTclString("source flow/settings.tcl")
 
 def setting(name):
     return design.evalTclString(f"set {name}")
+
+
+def defined(name):
+    return design.evalTclString(f"info exists {name}") == "1"
+
+
+spares_given = [name for name in SPARE_SETTINGS if defined(name)]
 
 
 report(f"reading {odb_path}")
@@ -338,12 +357,17 @@ def parse_liberty(path):
     cell = None
     pin = None
     group = None
+    fanout = None
     with open(path) as handle:
         for line in handle:
             text = line.strip()
+            match = re.match(r"default_max_fanout\s*:\s*([\d.]+)", text)
+            if match and cell is None:
+                fanout = float(match.group(1))
+                continue
             match = re.match(r"cell\s*\(\s*\"?([\w]+)\"?\s*\)", text)
             if match:
-                cell = {"outputs": {}, "inputs": set(), "kind": "logic"}
+                cell = {"outputs": {}, "inputs": set(), "kind": "logic", "fanout": fanout}
                 cells[match.group(1)] = cell
                 pin = None
                 continue
@@ -357,7 +381,7 @@ def parse_liberty(path):
             if match:
                 cell["kind"] = match.group(1)
                 continue
-            match = re.match(r"(direction|function|next_state|data_in|clear|enable)\s*:\s*\"?([^\";]*)\"?", text)
+            match = re.match(r"(direction|function|next_state|data_in|clear|enable|clocked_on)\s*:\s*\"?([^\";]*)\"?", text)
             if not match:
                 continue
             key, value = match.group(1), match.group(2).strip()
@@ -366,7 +390,7 @@ def parse_liberty(path):
                     cell["inputs"].add(pin)
             elif key == "function" and pin is not None:
                 cell["outputs"][pin] = value
-            elif key in ("next_state", "data_in", "clear", "enable"):
+            elif key in ("next_state", "data_in", "clear", "enable", "clocked_on"):
                 # Keep the cell's own state function, not its test_cell model
                 cell.setdefault(key, value)
     return cells
@@ -601,10 +625,29 @@ def trace(name, tree):
     return None, "the path is longer than 200 cells"
 
 
+# Leave out the spare flip-flops that the settings list, and only those
+spare_flops = set()
+if "spare_flops" in spares_given:
+    inst_names = {inst.getName() for inst in insts}
+    listed = setting("spare_flops").split()
+    for name in listed:
+        if name not in inst_names:
+            fail(f"{name} of spare_flops is not in the database")
+        elif name not in sequential or not SPARE_NAME.match(name):
+            fail(f"{name} of spare_flops is no spare flip-flop")
+        else:
+            spare_flops.add(name)
+    for name in sequential:
+        if SPARE_NAME.match(name) and name not in spare_flops:
+            fail(f"spare flip-flop {name} is missing from spare_flops")
+    report(f"{len(spare_flops)} spare flip-flops of spare_flops left out of the chains, {len(listed)} listed")
+
 pad_port = {inst: port for port, (direction, _, inst) in port_net.items() if direction == "in"}
 predecessor = {}
 problems = []
 for name in sequential:
+    if name in spare_flops:
+        continue
     trees = functions[name][1]
     clear = trees.get("clear")
     if clear is not None:
@@ -659,14 +702,211 @@ for chain in range(CHAINS):
         length += 1
     lengths.append(length)
     report(f"chain {chain}: pat_data[{chain}] to edge_data[{chain}] through {length} cells")
-off_chain = [name for name in sequential if name not in on_chain]
+off_chain = [name for name in sequential if name not in on_chain and name not in spare_flops]
 for name in off_chain[:10]:
     fail(f"{name} is on no scan chain")
 if len(off_chain) > 10:
     fail(f"{len(off_chain)} flip-flops and latches are on no scan chain")
 if lengths:
-    report(f"{len(on_chain)} of {len(sequential)} flip-flops and latches on {CHAINS} chains, "
+    report(f"{len(on_chain)} of {len(sequential) - len(spare_flops)} flip-flops and latches on {CHAINS} chains, "
            f"{min(lengths)} to {max(lengths)} long")
+
+
+# Spare clusters, where the release's settings define them
+def spare_cells():
+    missing = [name for name in SPARE_SETTINGS if name not in spares_given]
+    for name in missing:
+        fail(f"the settings define {', '.join(spares_given)} but not {name}")
+    if missing:
+        return
+    try:
+        planned = int(setting("spare_clusters"))
+        pitch = float(setting("spare_pitch"))
+        clearance = float(setting("spare_pin_clearance"))
+    except ValueError as error:
+        fail(f"a spare setting is not a number ({error})")
+        return
+    kinds = {}
+    for entry in setting("spare_kinds").split():
+        parts = entry.split(":")
+        if len(parts) != 3 or not parts[2].isdigit() or int(parts[2]) < 1 or parts[0] in SPARE_TIES:
+            fail(f"spare_kinds entry {entry} is not KIND:MASTER:COUNT")
+            continue
+        kinds[parts[0]] = (parts[1], int(parts[2]))
+    if not kinds:
+        fail("spare_kinds names no kind")
+        return
+    report(f"planned {planned} clusters at a {pitch:.1f} um pitch, each of "
+           + ", ".join(f"{count} {kind}" for kind, (_, count) in kinds.items())
+           + f", {clearance:.1f} um from the SRAM pin halos")
+
+    # Sort the spare instances into clusters
+    clusters = {}
+    for inst in insts:
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match is None:
+            fail(f"{name} does not follow spare_cNN_KIND_I")
+            continue
+        number, kind, index = match.group(1), match.group(2), int(match.group(3))
+        master = inst.getMaster().getName()
+        expected = SPARE_TIES.get(kind) or kinds.get(kind, (None,))[0]
+        if expected is None:
+            fail(f"{name} is of no kind of spare_kinds and no tie cell")
+            continue
+        if master != expected:
+            fail(f"{name} is a {master}, expected {expected}")
+            continue
+        clusters.setdefault(number, {}).setdefault(kind, []).append((index, inst))
+    numbers = sorted(clusters)
+    cells = sum(len(members) for cluster in clusters.values() for kind, members in cluster.items() if kind not in SPARE_TIES)
+    ties = sum(len(members) for cluster in clusters.values() for kind, members in cluster.items() if kind in SPARE_TIES)
+    report(f"{len(numbers)} clusters, {cells} spare cells and {ties} tie cells")
+    if len(numbers) < planned:
+        fail(f"{len(numbers)} clusters, planned {planned}")
+    skipped = [f"{number:02d}" for number in range(int(numbers[-1]) + 1) if f"{number:02d}" not in clusters] if numbers else []
+    if skipped:
+        fail(f"cluster numbers {', '.join(skipped)} are missing")
+
+    # Require every kind at its count in every cluster
+    for number in numbers:
+        for kind, (_, count) in kinds.items():
+            indices = sorted(index for index, _ in clusters[number].get(kind, []))
+            if not indices:
+                fail(f"cluster {number} has no {kind}, expected {count}")
+            elif indices != list(range(count)):
+                fail(f"cluster {number} has {kind} {', '.join(map(str, indices))}, expected {', '.join(map(str, range(count)))}")
+
+    # Clock pins of the design's own flip-flops
+    masters = {inst.getName(): inst.getMaster().getName() for inst in insts}
+    clock_nets = set()
+    for name in sequential:
+        if SPARE_NAME.match(name):
+            continue
+        cell = libraries.get(masters[name], {})
+        pin = re.sub(r"[^\w\[\]]", "", cell.get("clocked_on", ""))
+        net = net_of[name].get(pin)
+        if cell.get("kind") == "ff" and net is not None:
+            clock_nets.add(net)
+
+    # Check the ties, the clock, the outputs and dont_touch of each cell
+    tie_limit = None
+    tie_loads = {}
+    problems = []
+    for number in numbers:
+        for kind, members in sorted(clusters[number].items()):
+            for _, inst in sorted(members, key=lambda member: member[0]):
+                name = inst.getName()
+                cell = libraries.get(inst.getMaster().getName(), {})
+                if kind in SPARE_TIES:
+                    tie_limit = cell.get("fanout") if tie_limit is None else tie_limit
+                    for iterm in inst.getITerms():
+                        net = iterm.getNet()
+                        if iterm.isOutputSignal() and net is not None:
+                            tie_loads[name] = sum(1 for load in net.getITerms() if load.getInst().getName() != name)
+                    continue
+                flop = cell.get("kind") in ("ff", "latch")
+                if flop and inst.isDoNotTouch():
+                    problems.append(f"spare flip-flop {name} is dont_touch")
+                elif not flop and not inst.isDoNotTouch():
+                    problems.append(f"spare gate {name} is not dont_touch")
+                clock_pin = re.sub(r"[^\w\[\]]", "", cell.get("clocked_on", "")) if flop else None
+                for iterm in inst.getITerms():
+                    pin = iterm.getMTerm().getName()
+                    net = iterm.getNet()
+                    if iterm.isOutputSignal():
+                        if net is not None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1:
+                            problems.append(f"output {name}/{pin} drives net {net.getName()}")
+                        continue
+                    if not iterm.isInputSignal():
+                        continue
+                    if net is None:
+                        problems.append(f"input {name}/{pin} is not connected")
+                    elif pin == clock_pin:
+                        if net.getName() not in clock_nets:
+                            problems.append(f"clock pin {name}/{pin} is on net {net.getName()}, which clocks none of the design's flip-flops")
+                    else:
+                        driver = driver_of.get(net.getName(), ("nothing", ""))[0]
+                        match = SPARE_NAME.match(driver)
+                        if match is None or match.group(1) != number or match.group(2) not in SPARE_TIES:
+                            problems.append(f"input {name}/{pin} is on net {net.getName()}, driven by {driver}, not a tie cell of cluster {number}")
+    for problem in problems[:20]:
+        fail(problem)
+    if len(problems) > 20:
+        fail(f"{len(problems)} problems with the spare cells' pins and dont_touch in all")
+    if tie_limit is None:
+        fail("the Liberty views give no fanout limit for the tie cells")
+        tie_limit = 0
+    for name, loads in sorted(tie_loads.items()):
+        if loads > tie_limit:
+            fail(f"tie cell {name} drives {loads} pins, more than {tie_limit:.0f}")
+    if tie_loads:
+        report(f"tie cells drive {min(tie_loads.values())} to {max(tie_loads.values())} pins, limit {tie_limit:.0f}")
+
+    # Spread on each side of the logic strip's middle
+    west_halos = [inst.getBBox().xMax() + halo for channel, inst in srams.items() if channel % 2 == 0]
+    east_halos = [inst.getBBox().xMin() - halo for channel, inst in srams.items() if channel % 2 == 1]
+    if not west_halos or not east_halos:
+        fail("no SRAM column on one side, so the logic strip is not known")
+        return
+    middle = (max(west_halos) + min(east_halos)) / 2
+    sides = {"west": [], "east": []}
+    for number in numbers:
+        boxes = [inst.getBBox() for members in clusters[number].values() for _, inst in members]
+        x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2
+        y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
+        sides["west" if x < middle else "east"].append((y, number))
+    report(f"logic strip's middle at x {microns(middle):.2f} um")
+    for side, placed in sides.items():
+        placed.sort()
+        if not placed:
+            fail(f"no cluster {side} of the strip's middle")
+            continue
+        south = microns(placed[0][0] - core.yMin())
+        north = microns(core.yMax() - placed[-1][0])
+        gaps = [(microns(upper[0] - lower[0]), lower[1], upper[1]) for lower, upper in zip(placed, placed[1:])]
+        widest = max(gaps) if gaps else (0.0, placed[0][1], placed[0][1])
+        report(f"{side}: {len(placed)} clusters, centres {south:.1f} um from the south edge and {north:.1f} um from the north edge, "
+               f"widest gap {widest[0]:.1f} um between clusters {widest[1]} and {widest[2]}")
+        for label, gap in (("south edge", south), ("north edge", north)):
+            if gap > SPARE_END_GAP * pitch:
+                fail(f"{side} clusters start {gap:.1f} um from the {label}, more than {SPARE_END_GAP * pitch:.1f} um")
+        for gap, lower, upper in gaps:
+            if gap > SPARE_GAP * pitch:
+                fail(f"{side} clusters {lower} and {upper} are {gap:.1f} um apart, more than {SPARE_GAP * pitch:.1f} um")
+
+    # Distance of every spare cell from the SRAM pin halos
+    edges = []
+    for channel, inst in srams.items():
+        box = inst.getBBox()
+        edge = box.xMax() + halo if channel % 2 == 0 else box.xMin() - halo
+        edges.append((edge, box.yMin(), box.yMax()))
+    nearest = None
+    near = 0
+    for number in numbers:
+        for members in clusters[number].values():
+            for _, inst in members:
+                box = inst.getBBox()
+                distance = min(
+                    microns(math.hypot(max(0, edge - box.xMax(), box.xMin() - edge), max(0, low - box.yMax(), box.yMin() - high)))
+                    for edge, low, high in edges)
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, inst.getName())
+                if distance < clearance:
+                    near += 1
+                    if near <= 10:
+                        fail(f"{inst.getName()} is {distance:.1f} um from an SRAM pin halo, less than {clearance:.1f} um")
+    if near > 10:
+        fail(f"{near} spare cells are closer than {clearance:.1f} um to an SRAM pin halo")
+    if nearest:
+        report(f"nearest spare cell to an SRAM pin halo: {nearest[1]} at {nearest[0]:.1f} um")
+
+
+if spares_given:
+    begin("spare cells")
+    spare_cells()
 
 # Summary
 failed = [name for name, count in failures.items() if count]

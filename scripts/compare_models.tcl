@@ -10,7 +10,7 @@ foreach lib $::env(COMPARE_LIBS) {
 read_verilog $::env(COMPARE_NETLIST)
 link_design lough_pmx
 
-# Read the functional constraints and sign-off's extraction, and stop on any message
+# Read the functional constraints without the board driver and sign-off's extraction, and stop on any message
 utl::teeStringBegin
 read_sdc $::env(COMPARE_SDC)
 set_propagated_clock [all_clocks]
@@ -20,6 +20,16 @@ set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) (?:STA|ORD)-\d+\].
 if {[llength $messages] > 0} {
   utl::error FLW 100 "The constraints and the SPEF gave [llength $messages] messages:\n[join [lrange $messages 0 9] \n]"
 }
+
+# Stop on any drive, driving cell or input transition left on an input
+write_sdc -no_timestamp $::env(COMPARE_SESSION_SDC)
+set file [open $::env(COMPARE_SESSION_SDC)]
+set drives [regexp -all -inline -line {^set_(?:driving_cell|drive|input_transition)\M.*$} [read $file]]
+close $file
+if {[llength $drives] > 0} {
+  utl::error FLW 110 "The constraints still drive [llength $drives] inputs, see $::env(COMPARE_SESSION_SDC):\n[join [lrange $drives 0 4] \n]"
+}
+puts "compare: no drive on any input"
 
 # Set aside what the models leave out
 # write_timing_model sets the derates and the port delays aside and counts no

@@ -579,6 +579,28 @@ class Check:
         if self.annotation and values[-1] < 0.001:
             self.fail("edge_clk rises with clk although %s was annotated, so no delay was applied" % self.annotation)
 
+    # Read the default of a clock period from the harness
+    def harness_period(self, harness, variable):
+        if not os.path.isfile(harness):
+            self.fail("harness %s is missing" % harness)
+        with open(harness) as source:
+            match = re.search(r"^\s*real\s+%s\s*=\s*([\d.]+)\s*;" % variable, source.read(), re.MULTILINE)
+        if match is None:
+            self.fail("%s gives %s no default" % (harness, variable))
+        return float(match.group(1))
+
+    # Require the harness to report the period that the run asked for
+    def ran_at(self, lines, pattern, period, clock):
+        for line in lines:
+            match = re.search(pattern, line.strip())
+            if match:
+                reported = match.group(1)
+                decimals = len(reported.split(".")[1]) if "." in reported else 0
+                if abs(float(reported) - period) > 0.5 * 10 ** -decimals + 1e-9:
+                    self.fail("the harness ran the %s at %s ns, not at %.3f ns" % (clock, reported, period))
+                return
+        self.fail("the harness did not report the period of the %s" % clock)
+
     # Require the harness's verdict and no failure line
     def verdict(self, lines, passed):
         failures = [line for line in lines if "FAIL" in line]
@@ -614,14 +636,18 @@ def specified_lengths(check):
     return lengths
 
 
-def arguments(description, name, options=()):
+def arguments(description, name, options=(), core="period_ns", shift=None, core_flags=("--period",)):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("netlist", nargs="?", default=DEFAULT_NETLIST, help="gate-level netlist (default %s)" % DEFAULT_NETLIST)
     parser.add_argument("--build", default=os.path.join(BUILD, name), help="build folder, relative to the repository")
     parser.add_argument("--timeout", type=int, help="longest compile or simulation in seconds (default 240, or 1800 with --sdf)")
     parser.add_argument("--sdf", help="SDF written by flow/sdf.tcl for this netlist, to simulate with its delays")
     parser.add_argument("--delays", choices=("min", "max"), default="max", help="SDF values to annotate (default max)")
-    parser.add_argument("--period", type=float, help="core clock period in ns (default the harness's own)")
+    parser.add_argument(*core_flags, dest="period", type=float,
+                        help="core clock period in ns (default the harness's own)" if core else
+                        "core clock period in ns, which a run of the shift clock alone does not use")
+    if shift:
+        parser.add_argument("--shift-period", type=float, help="shift clock period in ns (default the harness's own)")
     for flags, settings in options:
         parser.add_argument(*flags, **settings)
     args = parser.parse_args()
@@ -634,5 +660,11 @@ def arguments(description, name, options=()):
         args.timeout = 1800 if args.sdf else 240
     os.chdir(ROOT)
     os.makedirs(args.build, exist_ok=True)
-    args.plusargs = ["+period_ns=%g" % args.period] if args.period else []
+
+    # Pass the periods that were given to the harness's own plusargs
+    args.plusargs = []
+    if core and args.period:
+        args.plusargs.append("+%s=%g" % (core, args.period))
+    if shift and args.shift_period:
+        args.plusargs.append("+%s=%g" % (shift, args.shift_period))
     return args

@@ -1,5 +1,6 @@
-# Layout picture with the ECO's cells marked
+# Layout picture with added or named cells marked
 
+import fnmatch
 import os
 import re
 
@@ -31,12 +32,18 @@ def components(path):
     return placed
 
 
-# Find the cells that the ECO added, fillers aside
-start = components(start_def)
+# Find the cells that the ECO added, fillers aside, or those that mark names
 final = components(def_file)
-added = {name: place for name, place in final.items()
-         if name not in start and not place[0].startswith("sg13g2_fill")}
-print(f"picture: {len(added)} cells added over {start_def}")
+if "mark" in globals():
+    added = {name: place for name, place in final.items() if fnmatch.fnmatchcase(name, mark)}
+    print(f"picture: {len(added)} cells named {mark}")
+else:
+    start = components(start_def)
+    added = {name: place for name, place in final.items()
+             if name not in start and not place[0].startswith("sg13g2_fill")}
+    print(f"picture: {len(added)} cells added over {start_def}")
+if not added:
+    raise SystemExit("picture: no cells to mark")
 
 # Read the DEF over the kit's LEFs
 options = pya.LoadLayoutOptions()

@@ -4,7 +4,7 @@ SPEED_BUILD := build/speed_150
 SPEED_SRC := $(SPEED_BUILD)/src
 SPEED_FLOW := $(SPEED_BUILD)/flow
 SPEED_SYNTH := $(SPEED_BUILD)/synth/synth.v
-SPEED_THREADS ?= $(THREADS)
+SPEED_THREADS ?= 7
 SPEED_SETTINGS := flow/speed_150/settings.tcl
 SPEED_DESIGN := flow/speed_150/design.json
 
@@ -29,7 +29,7 @@ $(SPEED_BUILD)/stamps/sources: $(SPEED_DESIGN) $(ECO_STAMPS)/sources FORCE
 	$(call speed_stamp,sources,$(filter-out FORCE,$^))
 
 # The scenario generator times its stimulus and expected windows for a
-# 7.272 ns core clock, and 9 of the 12 bench runs fail at 6.666 ns on
+# 7.272 ns core clock, and 8 of the 12 bench runs fail at 6.666 ns on
 # windows alone (run speed_bench). The copy runs it with the grade's clock.
 $(SPEED_SRC)/design.json: $(SPEED_BUILD)/stamps/sources $(ECO_SRC)/design.json
 	rm -rf $(SPEED_SRC)
@@ -91,3 +91,11 @@ test-150: speed-sources speed-synth
 	signoff run signoff/lough_pmx_150.toml --early $(SPEED_FLOW)/3_2_place.odb \
 	  --out build/signoff/speed_early -j $(THREADS)
 	$(SPEED_MAKE) check-floorplan CHECK_ODB=$(SPEED_FLOW)/3_2_place.odb
+
+# Picture of release 2.0 with the spare cells marked
+.PHONY: speed-picture
+speed-picture: $(SPEED_FLOW)/reports/6_final_spares.png
+
+$(SPEED_FLOW)/reports/6_final_spares.png: $(SPEED_FLOW)/6_final.odb $(ECO_DIR)/picture.py
+	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(SPEED_FLOW)/6_final.def \
+	  -rd mark='spare_*' -rd marker_um=12 -rd png_file=$@
