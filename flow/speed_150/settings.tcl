@@ -9,7 +9,7 @@ set core_height 3178.98
 
 # Release steps
 set release_steps [dict create \
-  before_repair flow/speed_150/read_driver.tcl \
+  before_repair flow/speed_150/drivers.tcl \
   after_placement flow/speed_150/spares.tcl]
 
 # Spare clusters
