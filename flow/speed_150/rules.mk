@@ -72,6 +72,9 @@ SPEED_SIGNOFF = $(SPEED_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150.toml \
   SIM_PERIOD_ARGS="--period 6.666" SLOW_PERIOD=6.666 SIM_BUILD=build/netlist_sims_150
 
 .PHONY: signoff-lough_pmx_150 speed-steps speed-handoff test-150
+# Release 1.0's database is checked at the thread count that make signoff
+# pins, or its stamps would call for a build of their own.
+signoff-lough_pmx_150: THREADS = $(RELEASE_THREADS)
 signoff-lough_pmx_150: $(RELEASE_1_ODB) speed-gds
 	$(SPEED_SIGNOFF) signoff-steps
 
@@ -99,3 +102,10 @@ speed-picture: $(SPEED_FLOW)/reports/6_final_spares.png
 $(SPEED_FLOW)/reports/6_final_spares.png: $(SPEED_FLOW)/6_final.odb $(ECO_DIR)/picture.py
 	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(SPEED_FLOW)/6_final.def \
 	  -rd mark='spare_*' -rd marker_um=12 -rd png_file=$@
+
+# Spare cluster table of the integration notes, from release 2.0's final database
+.PHONY: speed-spares
+speed-spares:
+	@test -n "$(HANDOFF_RUN)" || { echo "speed-spares: name the run, as in make speed-spares HANDOFF_RUN=name"; exit 1; }
+	openroad -python -no_init -no_splash -exit scripts/list_spares.py --run $(HANDOFF_RUN) \
+	  $(SPEED_FLOW)/6_final.odb doc/spares.rst
