@@ -161,8 +161,37 @@ proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
   write_spef $spef
   foreach corner $::corner_names {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
+}
+
+# Return the extraction that a corner reads
+# Where the release's settings give a corner a capacitance factor in
+# spef_cap_scale, the corner reads a copy whose capacitance unit carries it.
+proc corner_spef {spef corner} {
+  if {![dict exists $::spef_cap_scale $corner]} {
+    return $spef
+  }
+  set copy [file rootname $spef]_$corner.spef
+  set input [open $spef]
+  set output [open $copy.partial w]
+  set scaled 0
+  while {!$scaled && [gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * [dict get $::spef_cap_scale $corner]}] $unit"
+      set scaled 1
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$scaled} {
+    file delete $copy.partial
+    utl::error FLW 56 "$spef has no *C_UNIT line to scale for corner $corner"
+  }
+  file rename -force $copy.partial $copy
+  return $copy
 }
 
 # Run a step that the release's settings add

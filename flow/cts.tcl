@@ -113,6 +113,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $taps] clk tree buffers can take an SRAM"
 
+# Return whether a tap's net is on the core clock's own tree
+# A gated tree also carries clk, and in release 2.0's first sign-off channel
+# 4's SRAM hung on channel 5's read-data clock gate, so a tap must be the
+# core clock's root net or a net that the tree builder named after it.
+proc ungated_tap {net} {
+  return [regexp {^(clk_core|clknet_(leaf_)?[0-9_]+clk_core(_regs)?)$} [$net getName]]
+}
+
 # Hang each SRAM on the tap that clocks it closest to its lead
 # Each SRAM gets its own buffer at its clock pin. Up to eight taps within
 # 1,000 um are tried, best estimate first, and the closest result is kept.
@@ -146,6 +154,9 @@ foreach sram $srams {
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
     set net [lindex $candidate 1]
+    if {![ungated_tap $net]} {
+      continue
+    }
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
@@ -157,6 +168,9 @@ foreach sram $srams {
     if {$error < 0.08} {
       break
     }
+  }
+  if {$best eq {}} {
+    utl::error FLW 45 "No ungated clk tap among the nearest for $name"
   }
   lassign $best error net arrival
   [$buffer findITerm A] connect $net
@@ -206,6 +220,9 @@ set best {}
 $test_iterm disconnect
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
   set net [lindex $candidate 1]
+  if {![ungated_tap $net]} {
+    continue
+  }
   $test_iterm connect $net
   estimate_parasitics -placement
   set error [expr {abs([mean_arrival $edge_pins] - $target)}]
@@ -213,6 +230,9 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
     set best [list $error $net]
   }
   $test_iterm disconnect
+}
+if {$best eq {}} {
+  utl::error FLW 46 "No ungated clk tap among the nearest for the edge-link test clock"
 }
 lassign $best error net
 $test_iterm connect $net

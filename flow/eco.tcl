@@ -45,7 +45,7 @@ if {$step eq "func"} {
   extract_corners $flow_dir/6_1_eco_routed.spef
 } else {
   foreach corner $::corner_names {
-    read_spef -corner $corner $flow_dir/6_1_eco_routed.spef
+    read_spef -corner $corner [corner_spef $flow_dir/6_1_eco_routed.spef $corner]
   }
 }
 report_corner_slack $report "Extracted before repair"

@@ -22,7 +22,7 @@ source $rc_script
 
 # Read the extracted wires where the stage has them
 if {[file exists $flow_dir/$stage.spef]} {
-  read_spef $flow_dir/$stage.spef
+  read_spef [corner_spef $flow_dir/$stage.spef $corner]
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -113,6 +113,9 @@ set place_density 0.65
 # Steps that only another release runs, by name
 set release_steps {}
 
+# Capacitance factors of the extraction by corner, none in release 1.0
+set spef_cap_scale {}
+
 # Another release's settings
 # The 150 MHz grade names its settings in RELEASE_SETTINGS. They override
 # the values above and may add steps, which release 1.0 never runs.

@@ -34,3 +34,12 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
     lappend spare_flops [format spare_c%02d_dff_%d $cluster $index]
   }
 }
+
+# Extraction
+# Sign-off reads the extraction with 1.12 times its capacitance at the slow
+# corner and 0.88 times at the fast one (the capacitance unit of its SPEF
+# files in run speed_second). Release 1.0's flow reads it unscaled, and in
+# that run the register read path had +0.415 ns on the flow's extraction
+# and -0.044 ns at sign-off, so release 2.0's routed stages read it as
+# sign-off does.
+set spef_cap_scale {slow 1.12 fast 0.88}
