@@ -102,6 +102,13 @@ Assertion ``phase_copies_match``         channel 3's divider phase copy fed ``~p
 ``scripts/check_floorplan.py``           scan chains section, the spare database below with   exit 1, "spare_c44_dff_0 of spare_flops is
                                          ``spare_c44_dff_0``, which it does not hold, added   not in the database"
                                          to ``spare_flops``
+``corner_spef`` in ``flow/common.tcl``   a SPEF without its ``*C_UNIT`` line, read for the    FLW-0056 "... has no \*C_UNIT line to scale
+                                         slow corner with release 2.0's scale of 1.12         for corner slow", no copy written
+Flow gate, SRAM clock tap in             a copy of ``flow/cts.tcl`` whose ``ungated_tap``     FLW-0045 "No ungated clk tap among the
+``flow/cts.tcl``                         accepts no net, on release 1.0's placed database     nearest for
+                                         of run ``signoff_full``                              u_core.g_channel[0]...u_sram.u_macro"
+Flow gate, edge-link test clock tap in   the same copy accepting every ungated net until the  FLW-0046 "No ungated clk tap among the
+``flow/cts.tcl``                         SRAMs are hung and none after                        nearest for the edge-link test clock"
 =======================================  ===================================================  ==========================================
 
 The rows of the spare cells ran on a copy of release 1.0's placed database of
