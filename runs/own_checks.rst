@@ -109,6 +109,10 @@ Flow gate, SRAM clock tap in             a copy of ``flow/cts.tcl`` whose ``unga
                                          of run ``signoff_full``                              u_core.g_channel[0]...u_sram.u_macro"
 Flow gate, edge-link test clock tap in   the same copy accepting every ungated net until the  FLW-0046 "No ungated clk tap among the
 ``flow/cts.tcl``                         SRAMs are hung and none after                        nearest for the edge-link test clock"
+``scripts/check_floorplan.py``           spare cells section, release 2.0's final database    exit 1, "clock pin spare_c00_dff_0/CLK is
+                                         of run ``signoff_full`` with the ``CLK`` pin of      on net u_core.sram_address\\[0\\], which
+                                         ``spare_c00_dff_0`` moved to the net of              no clock tree of the design's flip-flops
+                                         ``u_core.u_regs.address[0]/Q``                       reaches through buffers"
 =======================================  ===================================================  ==========================================
 
 The rows of the spare cells ran on a copy of release 1.0's placed database of

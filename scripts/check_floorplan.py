@@ -779,8 +779,21 @@ def spare_cells():
             elif indices != list(range(count)):
                 fail(f"cluster {number} has {kind} {', '.join(map(str, indices))}, expected {', '.join(map(str, range(count)))}")
 
-    # Clock pins of the design's own flip-flops
+    # Clock trees of the design's own flip-flops
+    # The tree builder can give spare flip-flops a leaf of their own, so the
+    # nets above each leaf, up through its buffers, count as the tree too.
     masters = {inst.getName(): inst.getMaster().getName() for inst in insts}
+
+    def buffer_input(net):
+        driver = driver_of.get(net)
+        if driver is None:
+            return None
+        cell = libraries.get(masters[driver[0]], {})
+        function = cell.get("outputs", {}).get(driver[1], "")
+        if cell.get("kind") != "logic" or function not in cell.get("inputs", set()):
+            return None
+        return net_of[driver[0]].get(function)
+
     clock_nets = set()
     for name in sequential:
         if SPARE_NAME.match(name):
@@ -788,8 +801,20 @@ def spare_cells():
         cell = libraries.get(masters[name], {})
         pin = re.sub(r"[^\w\[\]]", "", cell.get("clocked_on", ""))
         net = net_of[name].get(pin)
-        if cell.get("kind") == "ff" and net is not None:
+        if cell.get("kind") != "ff":
+            continue
+        while net is not None and net not in clock_nets:
             clock_nets.add(net)
+            net = buffer_input(net)
+
+    def on_clock_tree(net):
+        seen = set()
+        while net is not None and net not in seen:
+            if net in clock_nets:
+                return True
+            seen.add(net)
+            net = buffer_input(net)
+        return False
 
     # Check the ties, the clock, the outputs and dont_touch of each cell
     tie_limit = None
@@ -825,8 +850,8 @@ def spare_cells():
                     if net is None:
                         problems.append(f"input {name}/{pin} is not connected")
                     elif pin == clock_pin:
-                        if net.getName() not in clock_nets:
-                            problems.append(f"clock pin {name}/{pin} is on net {net.getName()}, which clocks none of the design's flip-flops")
+                        if not on_clock_tree(net.getName()):
+                            problems.append(f"clock pin {name}/{pin} is on net {net.getName()}, which no clock tree of the design's flip-flops reaches through buffers")
                     else:
                         driver = driver_of.get(net.getName(), ("nothing", ""))[0]
                         match = SPARE_NAME.match(driver)
