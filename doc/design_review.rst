@@ -6,14 +6,15 @@ This table keeps the faults found by working concrete cases through the
 architecture of Lough-PMX before design work (R1 to R10) and through the
 Lough-PMX specification (R11 to R14), logic that a mutant run showed to
 serve no function (R15), faults found in the RTL change after the freeze
-(R16 to R18), and faults found in the plan of the channel-mask change of
-release 1.1 (C1 to C5) and in its first RTL by its bench (C6). Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. A later change to the architecture is reviewed the same way and adds
-rows. A row stays in the table after its fix lands, and its cover must keep
-passing. A high fault gives wrong output or lost configuration in normal use,
-a medium one does so in a test mode, at a corner or in an error case, and a
-low one only erodes a margin.
+(R16 to R18), faults found in the plan of the channel-mask change of
+release 1.1 (C1 to C5) and in its first RTL by its bench (C6), and faults
+found in the 150 MHz change plan of release 2.0 (S1 to S5) and by its bench (S6). Each row gives
+the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. A later change to the architecture is reviewed
+the same way and adds rows. A row stays in the table after its fix lands,
+and its cover must keep passing. A high fault gives wrong output or lost
+configuration in normal use, a medium one does so in a test mode, at a
+corner or in an error case, and a low one only erodes a margin.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +322,89 @@ low one only erodes a margin.
        first masked beat is edge 5 or 6 in simulation and on the chip.
      - Release 1.1 bench run ``test=mask``, whose mask writes meet both
        phases of ``clk_half``, and sign-off hold of the mask paths
+   * - S1
+     - The project's netlist simulations and latency check run the core at
+       7.272 ns unless they are given a period, and ``make signoff`` runs
+       the functional clock at 10 ns with the slow SDF. A path that misses
+       by up to 0.606 ns at 6.666 ns would still pass them. With release
+       1.1's design description, sign-off's bench, the sustained x4
+       workload and power would also run at 137.5 MHz, and power, drop and
+       current density would read 8% low.
+     - Medium
+     - Release 2.0 has its own design description, with ``clk`` at
+       6.666 ns and ``pat_clk`` at 13.332 ns, from which sign-off gives the
+       bench its period. Release 2.0's netlist simulations and latency check
+       run at 6.666 ns, and their logs state the period.
+     - Release 2.0's design description ``flow/speed_150/design.json``.
+       Sign-off's bench, power and ``ir`` checks of release 2.0 and the
+       project's netlist simulations and latency check at 6.666 ns in run
+       ``signoff_full``. Release 2.0's runs with the slow SDF also clock the
+       core at 6.666 ns, where release 1.0's take 10 ns
+   * - S2
+     - A patch that moves a register to close a path has no matching
+       register in release 1.1's synthesis. ``equiv`` against that
+       synthesis then fails, ``rtl`` checks an RTL that was not built, and
+       the chain lengths no longer match release 1.1's chain table.
+     - Medium
+     - A retiming patch keeps every cycle at the pins and comes with the
+       report that calls for it. If one is made, the patched RTL becomes
+       release 2.0's reference for ``equiv`` and ``rtl``, the patch carries
+       release 2.0's chain table, and release 1.1's bench passes on it
+       unchanged.
+     - The rule in the fix, with release 2.0's ``equiv``, ``rtl`` and scan
+       shift simulation on whichever RTL is the reference. Release 2.0 has
+       no retiming patch, because run ``signoff_full`` met 6.666 ns on
+       release 1.1's RTL
+   * - S3
+     - A spare step written into release 1.0's placement script changes a
+       script that release 1.0's build reads. A spread rule in the common
+       floorplan check fails on the databases of releases 1.0 and 1.1 and
+       on CI's globally placed design, which have no spares, and the chain
+       rule fails on the spare flip-flops, which are on no chain.
+     - Medium
+     - A step of release 2.0 alone adds the spares after detailed
+       placement. Release 2.0's own floorplan-check settings hold their
+       spread and list the spare flip-flops by name as the one exception to
+       the chain rule, from the spare step on. ``make signoff`` compares
+       release 1.0's final DEF and netlist with the hashes of run
+       ``route_eco_upsize`` and fails on a difference.
+     - The hash comparison in ``make signoff``, seen to fail once on a
+       changed input (``runs/own_checks.rst``), and
+       ``scripts/check_floorplan.py`` on the final databases of all three
+       releases in ``make signoff``, run ``signoff_clean``
+   * - S4
+     - A spare cluster has 24 inputs to tie, 22 low and 2 high. With one
+       tie cell of each kind per cluster, the tie-low cell drives 22 pins
+       against the Liberty fanout limit of 8. The spares are
+       ``dont_touch``, so repair leaves the violation and the electrical
+       check fails.
+     - Low
+     - Enough tie cells that none drives more than 8 pins, three
+       ``sg13g2_tielo`` and one ``sg13g2_tiehi`` per cluster.
+     - Sign-off's ``electrical`` check on release 2.0, and the tie-cell
+       rule of ``scripts/check_floorplan.py`` (2 to 8 pins a tie cell), run
+       ``signoff_full``
+   * - S5
+     - Release 2.0's frozen comparison starts from release 1.0's final
+       database. In a parallel ``make signoff`` from an empty folder,
+       release 2.0 can reach sign-off while release 1.0 is still routing,
+       and the check fails on the missing file.
+     - Low
+     - Release 1.0's final database is a prerequisite of release 2.0's
+       sign-off in the Makefile, and the wait is counted in the run time.
+     - The Makefile's prerequisite, and one ``make signoff`` from an empty
+       folder that builds and signs off all three releases, run
+       ``signoff_clean``
+   * - S6
+     - The scenario generator times its stimulus and its windows of
+       expected beats for a 7.272 ns core clock. With release 2.0's design
+       description, sign-off runs the locked scenarios at 6.666 ns, and 8 of
+       the 12 bench runs fail on misplaced windows and late command tapes
+       while the design is correct (found by the bench of release 2.0).
+     - Medium
+     - Release 2.0's source copy runs the locked generator with its clock
+       at 6.666 ns and writes the scenarios again with the locked model. No
+       locked file changes.
+     - Run ``speed_bench``, which shows the 8 failures with the scenarios
+       at 7.272 ns and 12 passes with scenarios at 6.666 ns, and sign-off's
+       bench of release 2.0

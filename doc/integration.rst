@@ -196,6 +196,74 @@ the throughput are those of release 1.0. Chain 15 holds ten more flip-flops,
 245 in all, as release 1.1's specification gives in section Scan, so a scan
 pattern set of release 1.0 must be regenerated for release 1.1.
 
+Changes for the card and its software in release 2.0
+====================================================
+
+Release 2.0 is the 150 MHz grade of Lough-PMX, for a pattern sequencer that
+sends 75 million vectors a second. It has release 1.1's function, so only
+the clock rates change on the card.
+
+==============  =========================  ===========
+Clock           Releases 1.0 and 1.1       Release 2.0
+==============  =========================  ===========
+``clk``         137.5 MHz                  150 MHz
+``pat_clk``     68.75 MHz                  75 MHz
+``edge_clk``    68.75 MHz                  75 MHz
+``spi_sck``     20 MHz max                 20 MHz max
+``clk`` (scan)  25 MHz                     25 MHz
+==============  =========================  ===========
+
+Derive ``pat_clk`` and ``clk`` from one reference, as for release 1.1. The
+pattern link and the edge link then carry 75 million beats a second, and the
+input and output budgets in nanoseconds are those of release 1.1, so the
+sequencer and the timing devices keep their timing on the card. The pinout,
+the outline, the pad cells, the supply pads, the board loads, the scan
+chains and the latency of 10 core cycles are release 1.1's. A part of
+release 1.0 or 1.1 is signed off at 137.5 MHz only, so do not fit it to a
+card that runs at 150 MHz.
+
+The core draws more current at 150 MHz. At the sustained x4 workload and
+the slow corner, release 2.0 takes 66.8 mW, of which 28.7 mW in the pads,
+against release 1.1's 58.5 mW. At 1.25 times that power the busiest supply
+pad (``u_pad_vss_west0``) carries 15.3 mA, 59% of its bound, and the core
+rails drop 0.34% (run ``signoff_full``). Size the card's 1.2 V core supply
+for the higher current.
+
+The edge link keeps its budget at 75 MHz. On release 2.0's final netlist
+(run ``signoff_full``, measured as in section Hand-off views), ``edge_data``
+changes between the following times after a rise of ``edge_clk``, and is
+stable for at least 11.2 ns of the 13.332 ns before the next rise:
+
+=================  ==================  ==================
+Corner             Release 1.0 (ns)    Release 2.0 (ns)
+=================  ==================  ==================
+Slow, 1.08 V       1.440 to 2.483      1.365 to 2.068
+Typical, 1.20 V    0.733 to 1.528      0.685 to 1.281
+Fast, 1.32 V       0.399 to 0.973      0.362 to 0.853
+=================  ==================  ==================
+
+The software sees release 1.1's registers, including ``CHANNEL_MASK``, and
+the same ``ID`` of 0x504D5814, so it cannot tell the grades apart by
+``ID``. The card tells them apart by the part number on the package, and
+the software takes the grade from the card. Every SPI rule holds unchanged
+at up to 20 MHz. The Lough-PMX interface document gives each time at the
+pins that follows from the core period for both grades (section Speed
+grades).
+
+Spare clusters
+--------------
+
+Release 2.0 carries clusters of spare cells for metal-only changes, as the
+specification gives in section Spare clusters. The table lists the place
+and cells of each cluster, so that a metal-only change can take the cells
+nearest to the logic that it changes.
+
+Each cluster holds the cells of the specification's section Spare
+clusters. The place is the centre of the cluster's cells on the die, in um.
+The table is written by ``make speed-spares`` from the final database.
+
+.. include:: spares.rst
+
 Test
 ====
 
@@ -260,9 +328,9 @@ run, and ``signoff/pending`` lists its open items.
      - ``lib/lough_pmx_slow_1p08V_125C.lib``,
        ``lib/lough_pmx_typ_1p20V_25C.lib``,
        ``lib/lough_pmx_fast_1p32V_m40C.lib``
-     - ``write_timing_model`` on the final database in mode ``func``,
-       compared with the timing of the netlist by
-       ``scripts/compare_models``
+     - ``write_timing_model`` on the final database in mode ``func``
+       without the board driver, compared with the timing of the netlist
+       by ``scripts/compare_models``
    * - Pinout
      - ``pinout.rst``, also written to ``doc/pinout.rst``
      - ``scripts/write_pinout.py`` on the final database
@@ -273,8 +341,10 @@ and sign-off folder, with ``FLOW_DIR=build/channel_mask/flow``,
 ``HANDOFF_DIR`` of their own. They come from run ``eco_mask``. The ECO
 leaves the pads, the clock trees and the edge-link output registers where
 they are, and its pinout is release 1.0's. Its models pass the same
-comparison with its netlist. The edge-link table below was measured on
-release 1.0's netlist and was not measured again on release 1.1's.
+comparison with its netlist. The edge-link table below is release 1.0's.
+Release 1.1's comparison gives each of its arrivals 4 ps to 17 ps later,
+and the change of ``edge_data`` after the ``edge_clk`` rise within 4 ps of
+the table.
 
 The OpenROAD steps are in ``flow/handoff.tcl``, and their logs are kept in
 ``build/handoff/work/logs``.
@@ -352,6 +422,33 @@ at -55 C, the other fast views at -40 C.
    * - ``test_mode``, ``scan_en``, ``bist_en``
      - Nothing, because mode ``func`` holds them at 0
 
+The models leave out the board's ``sg13g2_buf_4`` driver, so that their
+arcs are the chip's own and you add the driver of your own board. Each
+session reads a copy of ``constraints/`` without its ``set_driving_cell``
+line, written to ``build/handoff/work/model_sdc``, and every arc then
+starts from an ideal edge (no transition) on the input pin. The session
+stops if the constraints hold no ``set_driving_cell`` line to take out, and
+if any driving cell, drive or input transition is left on an input after
+reading. A copy is needed because OpenSTA keeps a driving cell once it is
+set. A ``set_input_transition 0`` or ``set_drive 0`` after it changes no
+delay, as the slow path from ``pat_data[3]`` to its register shows on the
+final netlist of run ``route_rebuild``, with sign-off's SPEF and no derate:
+
+=============================================  =================  ==============
+Constraints                                    Arrival at         Arrival at
+                                               ``pat_data[3]``    the register
+                                               (ns)               (ns)
+=============================================  =================  ==============
+``constraints/func.sdc``                       6.7345             10.7867
+The same, then ``set_input_transition 0``      6.7345             10.7867
+The same, then ``set_drive 0``                 6.7345             10.7867
+The copy without ``set_driving_cell``          6.5000             10.4266
+=============================================  =================  ==============
+
+The SDC files of the hand-off are the card's constraints and keep the
+driver, as sign-off and the flow use it. Only the timing models are
+written without it.
+
 ``write_timing_model`` relates an arc only to a clock that is defined on a
 port. The constraints define ``clk_half`` on the output of the test
 multiplexer behind the divider flip-flop and ``edge_clk`` on its port, so
@@ -379,8 +476,10 @@ and ``bist_fail``::
     [WARNING STA-1060] no master clock found for generated clock clk_half.
 
 The edge link is therefore given here from the timing of the final netlist
-of run |final_run|, with sign-off's SPEF, 5 pF on every output and no
-derate or clock uncertainty, like the models. Each figure counts from the
+of run |final_run|, with sign-off's SPEF, 5 pF on every output, no board
+driver and no derate or clock uncertainty, like the models. The figures are
+those of ``make handoff HANDOFF_RUN=route_rebuild``, whose final database is
+that of run |final_run| byte for byte. Each figure counts from the
 rising edge of ``clk`` that raises ``edge_clk``, except the fall of
 ``edge_clk``, which counts from the next rising edge of ``clk``. Each range
 runs from the earliest to the latest arrival over all 32 bits and both
@@ -392,12 +491,12 @@ Corner             ``clk`` to      ``clk`` to      ``clk`` to      ``edge_data``
                    rise (ns)       fall (ns)       (ns)            ``edge_clk`` rise
                                                                    (ns)
 =================  ==============  ==============  ==============  ==================
-Slow, 1.08 V       6.650 to 6.709  6.503 to 6.561  8.095 to 9.188  1.386 to 2.538
-Typical, 1.20 V    4.070 to 4.106  3.783 to 3.819  4.808 to 5.631  0.701 to 1.560
-Fast, 1.32 V       2.794 to 2.817  2.495 to 2.518  3.195 to 3.786  0.379 to 0.992
+Slow, 1.08 V       6.402 to 6.407  6.255 to 6.259  7.847 to 8.885  1.440 to 2.483
+Typical, 1.20 V    3.919 to 3.923  3.632 to 3.635  4.656 to 5.447  0.733 to 1.528
+Fast, 1.32 V       2.697 to 2.700  2.398 to 2.402  3.099 to 3.670  0.399 to 0.973
 =================  ==============  ==============  ==============  ==================
 
-``edge_data`` thus changes between 0.379 ns and 2.538 ns after a rise of
+``edge_data`` thus changes between 0.399 ns and 2.483 ns after a rise of
 ``edge_clk`` over the three corners, and is stable for at least 12.0 ns
 before the next rise, on which you capture it. The 7.3 ns of section Edge
 link is what sign-off checks with the derates and the clock uncertainty of
@@ -405,30 +504,57 @@ the constraints.
 
 Read the models with propagated clocks. With ideal clocks OpenSTA takes the
 insertion delay off the clock-to-output arcs, so ``bist_done`` at the slow
-corner shows 5.185 ns instead of 7.565 ns. Note also what the models leave
+corner shows 5.185 ns instead of 7.263 ns. Note also what the models leave
 out:
 
 * No derate and no clock uncertainty. ``write_timing_model`` sets the
   derates of the constraints aside, so apply your own.
 * The earliest clock to output. Each clock-to-output arc holds the latest
-  arrival, and the earliest is up to 210 ps before it at the slow corner,
-  122 ps at the typical corner and 74 ps at the fast corner (``spi_miso``).
+  arrival, and the earliest is up to 155 ps before it at the slow corner,
+  90 ps at the typical corner and 54 ps at the fast corner (``spi_miso``).
   Allow for this in hold checks on the card.
-* The board driver. Every arc counts from pins that the ``sg13g2_buf_4`` of
-  the constraints drives, which adds about 0.28 ns at ``clk`` and
-  ``pat_clk`` at the slow corner.
+* The board driver and its edge. Time your own driver into the pin
+  capacitance that the model gives. The model cannot take the driver's
+  transition, which slows the input pad, and it counts from an ideal edge,
+  below the 0.12 ns at which the pad's input tables start. On the final
+  netlist of run ``route_rebuild`` at the slow corner, a 0.12 ns edge makes
+  the insertion delay of ``clk`` 11 ps (rise) and 35 ps (fall) longer and
+  the ``pat_data[3]`` pad 35 ps slower. The table below gives what the
+  constraints' ``sg13g2_buf_4`` adds to each arc.
 * The release of ``rst_n`` at the reset synchronizer of ``clk_half``, which
   the chip synchronizes.
 * The correct load dependence of the ``spi_cs_n`` to ``spi_miso`` arc.
   ``write_timing_model`` scales every arc of an output with the load curve
   of the pad's first arc, which is the data input ``c2p``, while
-  ``spi_cs_n`` reaches the pad through its enable ``c2p_en``. At 5 pF the
-  arc is early, as the table below shows.
+  ``spi_cs_n`` reaches the pad through its enable ``c2p_en``. The arc is
+  right with no load and early with one, by 31 ps at 1 pF, 108 ps at 5 pF
+  and 152 ps at 9 pF (fall, slow corner), as the tables below show at 5 pF.
+
+The board's ``sg13g2_buf_4`` adds the following to the arcs of release
+1.0's models (models with the driver less those without it, run
+``route_rebuild``). It makes the setup requirement larger and moves the
+hold requirement either way, because the driver delays the clock and the
+data by different amounts. Release 1.1's models differ from these by no
+more than 0.2 ps.
+
+=================  ============  ============  ============  ============  ============
+Corner             Clock to      Insertion     ``spi_cs_n``  Setup (ps)    Hold (ps)
+                   output (ps)   delay (ps)    to
+                                               ``spi_miso``
+                                               (ps)
+=================  ============  ============  ============  ============  ============
+Slow, 1.08 V       302           246 to 362    363           48 to 118     -4 to 61
+Typical, 1.20 V    183           150 to 235    234           32 to 86      -21 to 33
+Fast, 1.32 V       117           97 to 174     174           20 to 78      -35 to 19
+=================  ============  ============  ============  ============  ============
 
 ``make handoff`` compares every arc of each model with the timing of the
 final netlist, with ``scripts/compare_models``. For each corner it times
-``6_final.v`` with sign-off's SPEF and ``constraints/func.sdc``, sets the
-derates and the port delays aside as ``write_timing_model`` does, and
+``6_final.v`` with sign-off's SPEF and a copy of ``constraints/func.sdc``
+without the board driver, written to ``build/handoff/work/compare/sdc``. Like
+the model session, it stops if no ``set_driving_cell`` line is found or if
+any drive is left on an input. It sets the derates and the port delays
+aside as ``write_timing_model`` does, and
 measures each arc the way the model defines it: the setup and hold
 requirement of each input against each clock, the insertion delay of each
 clock tree, and the latest clock-to-output and input-to-output delay at
@@ -438,24 +564,29 @@ that is missing from the model, an arc without a figure in the netlist, or
 a difference of more than 5 ps. An arc and its figure come from the same
 delay calculation, so they differ only by the model's rounding (0.01 ps)
 and by the resistance of the port's wire, which the model's lumped load
-leaves out (0.1 ps). A slow model written from the typical corner's SPEF,
-whose capacitances are 12% smaller, differs by 8 ps to 303 ps on 160 of its
-165 arcs. The ``spi_cs_n`` to ``spi_miso`` arc is held to 120 ps instead,
-for the reason above. The largest difference below leaves that arc out, and
-the last four columns give its delay at 5 pF.
+leaves out (0.1 ps). A slow model of run ``route_rebuild`` written from the
+typical corner's SPEF, whose capacitances are 12% smaller, differs by 9 ps
+to 302 ps on 160 of its 165 arcs, and release 1.0's models with the board
+driver differ on 130 of the 165 arcs at the slow corner. The ``spi_cs_n``
+to ``spi_miso`` arc is held to 120 ps instead, for the reason above. The
+largest difference below leaves that arc out, and the last four columns
+give its delay at 5 pF.
 
 =================  ======  ==========  ==========  ==========  ==========  ==========
 Corner             Arcs    Largest     Rise,       Rise,       Fall,       Fall,
                            difference  model (ns)  netlist     model (ns)  netlist
                                                    (ns)                    (ns)
 =================  ======  ==========  ==========  ==========  ==========  ==========
-Slow, 1.08 V       165     0.1 ps      4.961       4.986       4.610       4.718
-Typical, 1.20 V    165     0.1 ps      3.014       3.051       2.587       2.686
-Fast, 1.32 V       165     0.1 ps      2.060       2.087       1.641       1.722
+Slow, 1.08 V       165     0.1 ps      4.598       4.623       4.247       4.355
+Typical, 1.20 V    165     0.1 ps      2.780       2.817       2.353       2.452
+Fast, 1.32 V       165     0.1 ps      1.887       1.914       1.468       1.548
 =================  ======  ==========  ==========  ==========  ==========  ==========
 
-These are the figures of run |final_run|. The comparison also lists the
-``edge_data`` figures of the table above at each corner, in
+These are the figures of ``make handoff HANDOFF_RUN=route_rebuild``, on the
+database of run |final_run|. Release 1.1's comparison (run ``eco_mask``)
+gives the same largest differences and the same ``spi_cs_n`` to
+``spi_miso`` errors. The comparison also lists the ``edge_data`` figures of
+the table above at each corner, in
 ``build/handoff/work/logs/compare_models.log``.
 
 The pinout is checked against the pad counts of the specification, per side

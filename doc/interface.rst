@@ -30,7 +30,8 @@ budgets are output delays, both against the named clock at its pin.
      - In
      - ``sg13g2_IOPadIn``
      - Clock
-     - 14.5 ns period, locked in frequency to half of ``clk``
+     - 14.5 ns period (13.332 ns at 150 MHz), locked in frequency to half
+       of ``clk``
    * - ``pat_frame``
      - West
      - In
@@ -48,13 +49,14 @@ budgets are output delays, both against the named clock at its pin.
      - In
      - ``sg13g2_IOPadIn``
      - Clock
-     - 7.272 ns period, 40 ns in scan
+     - 7.272 ns period (6.666 ns at 150 MHz), 40 ns in scan
    * - ``rst_n``
      - West
      - In
      - ``sg13g2_IOPadIn``
      - None, asserts asynchronously
-     - Released through synchronizers, bounded to 7.272 ns
+     - Released through synchronizers, bounded to one core period
+       (7.272 ns, 6.666 ns at 150 MHz)
    * - ``spi_sck``
      - North
      - In
@@ -84,7 +86,8 @@ budgets are output delays, both against the named clock at its pin.
      - Out
      - ``sg13g2_IOPadOut16mA``
      - ``clk_half`` forwarded
-     - 14.544 ns period, reference of ``edge_data``
+     - 14.544 ns period (13.332 ns at 150 MHz), reference of
+       ``edge_data``
    * - ``edge_data[31:0]``
      - East
      - Out
@@ -114,7 +117,7 @@ budgets are output delays, both against the named clock at its pin.
      - In
      - ``sg13g2_IOPadIn``
      - None, synchronized into ``clk``
-     - Bounded to 7.272 ns
+     - Bounded to one core period (7.272 ns, 6.666 ns at 150 MHz)
    * - ``bist_fail``
      - South
      - Out
@@ -135,6 +138,22 @@ BIST          0              0            1
 Scan shift    1              1            0
 Scan capture  1              0            0
 ============  =============  ===========  ===========
+
+Speed grades
+============
+
+Releases 1.0 and 1.1 run the core at 137.5 MHz. Release 2.0 runs it at
+150 MHz and carries 75 million vectors a second, against 68.75 million.
+Release 2.0 is release 1.1 built for the faster clock, so its ports, pad
+cells, pinout, registers and ``ID`` are release 1.1's, and every rule of
+this document that counts core cycles, beats or SCK edges keeps its count.
+The port budgets in nanoseconds are the same in both grades. Where a time
+at the pins follows from the core period, this document gives it at
+137.5 MHz and at 150 MHz.
+
+``ID`` reads 0x504D5814 in release 1.1 and in release 2.0, so it does not
+tell the grades apart. The card tells them apart by the part number on the
+package.
 
 Registers
 =========
@@ -169,11 +188,12 @@ ID
 Bits     Field         Value
 =======  ============  =====================================================
 [3:0]    ``edges``     ``EDGES``, 4 in the chip
-[7:4]    ``revision``  0 in release 1.0, 1 in release 1.1
+[7:4]    ``revision``  0 in release 1.0, 1 in releases 1.1 and 2.0
 [31:8]   ``part``      0x504D58
 =======  ============  =====================================================
 
-Read ``ID`` to tell the releases apart before you use ``CHANNEL_MASK``.
+Read ``ID`` to tell release 1.0 from the later releases before you use
+``CHANNEL_MASK``. Release 2.0 reads as release 1.1 (section Speed grades).
 
 CONTROL
 -------
@@ -237,9 +257,10 @@ returns the bits as they stand when the core performs it.
 CHANNEL_MASK
 ------------
 
-Release 1.1 only. Bit c (c = 0 to 7) masks channel c. While bit c is 1, every
-load of the edge-link output register puts 0 in nibble c of ``edge_data``,
-which is drive off and no strobe. Bits [31:8] read 0 and ignore writes.
+Releases 1.1 and 2.0 only. Bit c (c = 0 to 7) masks channel c. While bit c
+is 1, every load of the edge-link output register puts 0 in nibble c of
+``edge_data``, which is drive off and no strobe. Bits [31:8] read 0 and
+ignore writes.
 
 Nibble c is channel c's slot in every mode, so the mask acts per channel
 whatever ``CONTROL.mode`` is. To turn off an x2 or x4 lane, set the bits of
@@ -280,35 +301,54 @@ The core performs an SPI request and toggles ``ack_toggle`` a fixed number of
 ``clk`` edges after the request toggle reaches it. Edge 1 is the first
 ``clk`` edge at which the first stage of the request synchronizer holds the
 new ``req_toggle``. It comes within 3 core periods of the request SCK edge
-at the pins, so the last column bounds the acknowledge at the pins, clock
+at the pins, so the last columns bound the acknowledge at the pins, clock
 tree latencies aside.
 
-===============================================  ===========================  ================================
-Request                                          ``ack_toggle`` changes at    Core periods after the request
-                                                 edge                         SCK edge, at most
-===============================================  ===========================  ================================
-Register read or write                           4                            6
-SRAM read or write                               9 or 10                      12 (87.3 ns)
-SRAM access with ``bist_active`` set before      4, dropped                   6
-edge 4
-SRAM access that ``bist_active`` reaches while   5 to 9, at the edge after    11
-it waits                                         ``bist_active`` is set,
-                                                 dropped
-===============================================  ===========================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Request
+     - ``ack_toggle`` changes at edge
+     - Core periods after the request SCK edge, at most
+     - At 137.5 MHz (ns)
+     - At 150 MHz (ns)
+   * - Register read or write
+     - 4
+     - 6
+     - 43.6
+     - 40.0
+   * - SRAM read or write
+     - 9 or 10
+     - 12
+     - 87.3
+     - 80.0
+   * - SRAM access with ``bist_active`` set before edge 4
+     - 4, dropped
+     - 6
+     - 43.6
+     - 40.0
+   * - SRAM access that ``bist_active`` reaches while it waits
+     - 5 to 9, at the edge after ``bist_active`` is set, dropped
+     - 11
+     - 80.0
+     - 73.3
 
 A register write takes effect at edge 4. A ``CHANNEL_MASK`` write loads
 the mask at edge 4, or at edge 5 when edge 4 is a ``clk_half`` edge, so the
 mask never changes at a load of the edge-link output register. The first
 masked beat is the load at edge 5 or 6, and the masked nibbles leave the
-register within 8 core periods (58.2 ns) of the request SCK edge at the
-pins, clock tree latencies and the output pad aside.
+register within 8 core periods of the request SCK edge at the pins (58.2 ns
+at 137.5 MHz, 53.3 ns at 150 MHz), clock tree latencies and the output pad
+aside.
 
 An SRAM access takes edge 9 or 10 according to the phase of ``beat`` at
 edge 4, and includes one cycle in the read-back stage of the channel's band.
 An access that finishes at the edge where it would be dropped completes
 normally. A dropped read returns 0 and a dropped write is lost. A read at
 20 MHz gets its acknowledge in time for SCK edge 24 with more than 150 ns to
-spare. The derivation is in the specification, section SPI protocol.
+spare at either clock. The derivation is in the specification, sections SPI
+protocol and 150 MHz speed grade.
 
 Where requests meet
 ===================
@@ -367,7 +407,7 @@ Register writes in traffic
        last alignment. Unless the new length matches the spacing and phase
        of the frames, the receiver reports a frame error. Change it while
        ``CONTROL.link_reset`` is held.
-   * - CHANNEL_MASK (release 1.1)
+   * - CHANNEL_MASK (releases 1.1 and 2.0)
      - Output register loads at edge 5 or 6 of the write and later use the
        new mask for every nibble, as section Access timing gives, and earlier
        loads the old. No beat mixes them. The first masked beat carries the
@@ -414,7 +454,8 @@ Soft resets
    * - ``datapath_reset`` released
      - Every drive state is off. ``edge_data`` stays 0 until the first
        vector read after the release reaches the output register 10 core
-       cycles after its edge 0.
+       cycles after its edge 0 (72.7 ns at 137.5 MHz, 66.7 ns at
+       150 MHz).
    * - Both set, or released in either order
      - Each acts as above, independently.
    * - Slip or frame error in traffic
@@ -435,9 +476,11 @@ always acknowledged, and its outcome depends on when its request edge comes.
 
    * - Request edge of the SRAM access
      - Outcome
-   * - 12 or more core cycles before ``bist_en`` rises
+   * - 12 or more core cycles before ``bist_en`` rises (87.3 ns at
+       137.5 MHz, 80.0 ns at 150 MHz)
      - Performed. A written word is overwritten by the run.
-   * - From 3 core cycles after ``bist_en`` rises until ``bist_en`` falls
+   * - From 3 core cycles after ``bist_en`` rises (21.8 ns at 137.5 MHz,
+       20.0 ns at 150 MHz) until ``bist_en`` falls
      - Dropped. A write is lost and a read returns 0.
    * - 50 ns or more after ``bist_en`` falls
      - Performed.

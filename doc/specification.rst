@@ -8,6 +8,7 @@ symbols to eight channels, and turns each symbol and its timing set into timed
 drive and compare events. It then sends one 4-bit slot code per channel and
 beat on the edge link. The chip is built in IHP SG13G2, runs its core at
 137.5 MHz, and its sign-off is flat, as the single level ``lough_pmx``.
+Release 2.0 is the same design at 150 MHz (section 150 MHz speed grade).
 
 The ports and registers, and the outcome wherever two requests meet, are
 given in the Lough-PMX interface document. The pinout and the use of the chip
@@ -1315,3 +1316,316 @@ Each output drives 5 pF and each input is driven as by ``sg13g2_buf_4``. The
 output pads' Liberty limit is 2.1 pF, so their outside pins are held to the
 range of the delay tables, which covers 5 pF. The measured slack of each
 mode is in the run table.
+
+150 MHz speed grade
+===================
+
+Release 2.0 runs the core at 150 MHz, for pin cards whose pattern sequencer
+sends 75 million vectors a second. Its function is release 1.1's exactly. It
+is built from release 1.1's RTL, which is release 1.0's RTL with the
+channel-mask patch, and changes no RTL, so ``ID`` reads 0x504D5814 as in
+release 1.1. The card tells the two grades apart by the part number on the
+package. Release 2.0 is a new implementation from synthesis on new base
+layers, and it carries clusters of spare cells for later metal-only changes.
+The die, the pad ring and the pin order are release 1.0's, so the card keeps
+its layout. The rest of this specification holds for release 2.0 wherever
+this section gives no other figure.
+
+Clocks of the grades
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Releases 1.0 and 1.1 (ns)
+     - Release 2.0 (ns)
+   * - ``clk`` in func and bist
+     - 7.272
+     - 6.666
+   * - ``pat_clk``
+     - 14.5
+     - 13.332
+   * - ``clk_half``, ``edge_clk``
+     - 14.544
+     - 13.332
+   * - ``spi_sck``
+     - 50.0
+     - 50.0
+   * - Every clock in shift
+     - 40.0
+     - 40.0
+
+The periods of 6.666 ns and 13.332 ns are slightly shorter than those of
+150 MHz and 75 MHz (6.667 ns and 13.333 ns). Release 2.0 constrains
+``pat_clk`` at exactly twice the core period, where releases 1.0 and 1.1 take
+14.5 ns against the 14.544 ns of a locked ``pat_clk``. Memory BIST runs at
+the core clock, and scan shift stays at 25 MHz.
+
+The sequencer, the timing devices and the card's traces are the same parts
+in both grades, so every port budget keeps its value in nanoseconds. So do
+the setup and hold uncertainty, the OCV derates, the corners, the board
+driver and the 5 pF loads. The latency stays at 10 core cycles against the
+limit of 14, and the throughput at one vector every two core cycles.
+
+Timing budgets at 6.666 ns
+--------------------------
+
+The table gives the budgets of section Timing budgets at release 2.0's
+periods, worked out in the same way. A margin is the period less the port
+budget, where there is one, and the 0.22 ns of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 38 16
+
+   * - Path
+     - Budget
+     - Margin left inside the chip
+     - Releases 1.0 and 1.1
+   * - ``clk`` to ``clk``
+     - 6.666 ns period
+     - 6.666 - 0.22 = 6.446 ns
+     - 7.052 ns
+   * - SRAM read
+     - Clock-to-output 5.26 to 5.57 ns (slow Liberty) with the 5% late
+       derate, SRAM clocked about 0.5 ns ahead of its registers
+     - 6.666 - 0.22 - 1.05 x 5.57 + 0.5 = 1.10 ns for the wire and setup of
+       the output register at the pin edge
+     - 1.70 ns
+   * - SRAM inputs, hold
+     - 1.06 ns on ``A_DIN``, 0.89 ns on ``A_ADDR`` (slow Liberty)
+     - As in releases 1.0 and 1.1, because hold does not depend on the
+       period
+     - The same
+   * - Pattern link in
+     - 6.5 ns max, 0.0 ns min against ``pat_clk`` (13.332 ns)
+     - 13.332 - 6.5 - 0.22 = 6.61 ns for pad, wire and setup
+     - 7.78 ns
+   * - Edge link out
+     - 7.3 ns max, 0.0 ns min against ``edge_clk`` (13.332 ns)
+     - 13.332 - 7.3 - 0.22 = 5.81 ns for clock-to-output, wire and the
+       difference between the data and clock pad paths
+     - 7.02 ns
+   * - SPI in and out
+     - 20 ns in, 22 ns out against ``spi_sck`` (50 ns)
+     - 29.78 ns in, 27.78 ns out
+     - The same
+   * - BIST result out
+     - 0.0 ns against ``clk`` over two periods (13.332 ns)
+     - 13.332 - 0.22 = 13.11 ns for clock tree, clock-to-output, wire and
+       the pad into 5 pF
+     - 14.32 ns
+   * - Crossings, ``bist_en``, ``rst_n``
+     - ``set_max_delay -ignore_clock_latency`` of 6.666 ns with
+       ``set_false_path -hold``
+     - 6.666 ns
+     - 7.272 ns
+   * - Scan shift
+     - 40 ns period, ``pat_data[15:0]`` 6.5 ns in and ``edge_data[15:0]``
+       7.3 ns out against ``clk``
+     - 33.28 ns in, 32.48 ns out
+     - The same
+
+Section Timing budgets gives the SRAM read about 2.0 ns at 7.272 ns without
+the derate on the clock-to-output. With the derate, releases 1.0 and 1.1
+leave 1.70 ns, so the shorter period takes 0.61 ns of it and about 1.1 ns
+remain. The SRAM output registers therefore stay at the
+pin edge, and the SRAM clock advance is kept.
+
+The rules that count core cycles keep their counts, and their margins in
+nanoseconds grow. An SRAM read over SPI toggles its acknowledge at most 12
+core periods (80.0 ns) after the request edge, and the acknowledge reaches
+the slave's synchronizer within 86.7 ns. That leaves 163 ns before SCK edge
+21 at 20 MHz in the worst case of section SPI protocol. The first SRAM
+access after BIST needs at most 6 core periods (40.0 ns) of the 50 ns after
+``bist_en`` falls. The ``rst_n`` path is still bounded to one core period,
+half a ``pat_clk`` period.
+
+Release 1.0's layout shows where the shorter period bites. The figures below
+are the slow-corner setup slacks of run ``route_eco_upsize``, less the
+0.606 ns by which the period shrinks, on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Slack at 7.272 ns
+     - Same layout at 6.666 ns
+   * - Register read multiplexer, ``u_regs.address[1]`` to
+       ``u_regs.word[9]``
+     - +0.539 ns
+     - -0.067 ns
+   * - Core reset synchronizer to the word clock-gate enable of channel 4
+     - +0.878 ns
+     - +0.272 ns
+   * - ``u_regs.datapath_reset_reg`` to ``symbol_q[2]`` of channel 7
+     - +0.880 ns
+     - +0.274 ns
+
+Apart from the register reads through the same buffers, every func path of
+that run, the merge's deferral loop included, had +0.878 ns or more, so it
+keeps at least +0.272 ns. The register read miss comes from the wiring and
+not from logic depth. The read multiplexer takes ``address`` from the end of
+the SRAM address fan-out, whose three ``sg13g2_buf_1`` each drive about
+0.57 mm of wire toward channels 6 and 7 and take 2.96 ns of the path.
+Release 2.0 gives the multiplexer its own driver from the address register
+in the layout, so the RTL stays as it is. The reset and ``datapath_reset``
+fan-outs get trees built for their loads. Release 1.0's hold repair stays
+valid, since hold does not depend on the period.
+
+Implementation of release 2.0
+-----------------------------
+
+Release 2.0 runs every stage from synthesis at its own periods. Synthesis
+takes no period, because ``flow/synth.tcl`` maps with the flow's area script,
+which has no delay target. The synthesized netlist of release 2.0 is
+therefore release 1.1's, byte for byte in run ``signoff_full``, with the
+18,203 cells that sign-off counts in both (18,154 in release 1.0's).
+Placement, the clock tree, routing and repair meet the shorter period. The die of 1,350 um by 4,050 um, the pad ring, the
+pin order and the places and orientations of the eight SRAMs are release
+1.0's.
+
+Release 1.0's core of 610.08 um by 3,065.58 um runs at 52.2% (run
+``route_eco_upsize``). Repair at 6.666 ns and the spare clusters, about 0.5
+points of that core with their tie cells, add cells, so the core may be
+made taller inside the pad ring to stay within the planned 53%. It cannot
+be made wider, because the pad ring and the core ring already take the rest
+of the die's width.
+
+.. code-block:: text
+
+   width  = 1,350 - 2 x (320 + 50)  =   610 um (610.08 um on the site grid)
+   height = 4,050 - 2 x (320 + 50)  = 3,310 um at most, 875 rows of 3.78 um
+
+Rows added to the core go to its north and south ends in equal numbers, so
+the SRAM stack keeps its place on the die and the end regions grow. Release
+2.0's core is 610.08 um by 3,178.98 um, 841 rows, with 15 rows more than
+release 1.0's at each end. Its lower left corner is at (370.08, 434.70) um.
+The placed design of run ``speed_first`` held 940,889 um\ :sup:`2` of cells
+and SRAMs, 9,580 um\ :sup:`2` of them spares. Release 1.0 grew by 46,904
+um\ :sup:`2` from placement to its final database (run ``route_rebuild``),
+and the same growth would put release 2.0 at 52.8% of release 1.0's core
+before any extra repair at 6.666 ns, against 50.9% of the taller core.
+Release 2.0's final database of run ``signoff_full`` uses 51.3% of its
+core, SRAMs included (427,237 um\ :sup:`2` of cells and 566,799
+um\ :sup:`2` of SRAMs). It holds 23,967 cells, fillers aside, of which
+17,331 are logic cells of the synthesized netlist, 704 are spare and tie
+cells, and 5,932 are buffers, clock-tree cells and antenna diodes of the
+layout. Release 1.1's final database holds 23,019 cells with the same
+17,331 logic cells (run ``eco_mask``).
+
+Release 2.0 is signed off as the level ``lough_pmx_150``, with the
+specification's limits of release 1.0 at the periods above. Its frozen
+comparison starts from release 1.0's final database, so sign-off shows that
+the ports, the pins and their order carry over.
+
+Spare clusters
+--------------
+
+Spare cells are added after detailed placement, in free sites, as clusters
+along the logic strip between the SRAM columns' pin halos, which runs from
+x = 496.86 um to 853.38 um. The clusters stand in two columns a quarter of
+the strip's width each side of its middle, at x = 585.99 um and 764.25 um.
+Each column holds 22 clusters, one per 144.5 um of core height (3,178.98 um
+over 22, the nearest to the planned 150 um that fills the core), and the
+east column stands half a pitch above the west one. No point of the strip's
+height is then more than about 72 um from a cluster in the column nearer to
+it. The columns stay about 90 um from the SRAM pin edges, where the
+channels are crowded. The cells of a cluster start at its point, and the
+legalizer moves them to the nearest free sites with every other cell held.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 20 34 16 30
+
+   * - Kind
+     - Cell
+     - Number
+     - Area each (um\ :sup:`2`)
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 5.44
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 7.26
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 7.26
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+   * - ``dff``
+     - ``sg13g2_dfrbpq_1``
+     - 2
+     - 48.99
+
+Every data input of a cluster is tied low, the flip-flops' ``D`` included,
+by ``sg13g2_tielo`` cells. No tie cell drives more than 8 pins, the Liberty
+fanout limit, so the 22 inputs of a cluster take three of them. One
+``sg13g2_tiehi`` holds the ``RESET_B`` pins of both flip-flops high. A
+cluster is then 12 spare cells of 188.7 um\ :sup:`2` and four tie cells of
+29.0 um\ :sup:`2`, so 44 clusters come to about 9,600 um\ :sup:`2`.
+
+The flip-flops' clock pins are on the core clock ``clk``, so the clock-tree
+builder takes them with the rest. The outputs are left open. The gates and
+the tie cells are ``dont_touch``, and the flip-flops are not, so that the
+tree can reach them. An instance is named ``spare_cNN_KIND_I``, with NN the
+cluster and I the cell's index within its kind (for example
+``spare_c07_dff_1``), and the tie cells are ``spare_cNN_tielo_I`` and
+``spare_cNN_tiehi_I``. Release 2.0 holds 44 clusters, 528 spare cells and
+176 tie cells, 9,580 um\ :sup:`2` in all (the spare step's report of run
+``speed_second``).
+
+The spare flip-flops belong to no scan chain. Release 2.0's own settings of
+the floorplan check hold the clusters' spread and list the spare
+flip-flops by name as the one exception to the chain rule. They apply from
+the spare step on, and never to releases 1.0 and 1.1, which have no spares.
+The Lough-PMX integration notes list the place and cells of each cluster.
+
+Scan chains of release 2.0
+--------------------------
+
+Release 2.0's scan chains are release 1.1's, because its RTL is release
+1.1's and the spares are on no chain. Its chain table is release 1.1's, the
+table of section Scan with chain 15 at 245 flip-flops, which release 1.1's
+copy of this specification carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Chains
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+   * - Chain 15 (``pat_data[15]`` to ``edge_data[15]``)
+     - 235
+     - 245
+     - 245
+   * - Chains 0 to 14
+     - Section Scan
+     - Section Scan
+     - Section Scan
+   * - All 16 chains
+     - 3,289
+     - 3,299
+     - 3,299

@@ -16,6 +16,23 @@ lough_pmx,setup_slack_ns,0.539091
 lough_pmx,synth_cells,18154
 lough_pmx,timed_endpoints,35819
 lough_pmx,wire_length_um,2.08926e+06
+lough_pmx_150,bench_steady_end_ns,492527
+lough_pmx_150,bench_steady_start_ns,465877
+lough_pmx_150,bench_vector_cycles,2
+lough_pmx_150,cell_area_um2,427237
+lough_pmx_150,core_area_um2,1.93943e+06
+lough_pmx_150,die_area_um2,5.4675e+06
+lough_pmx_150,excepted_endpoints,676
+lough_pmx_150,exceptions,21
+lough_pmx_150,hold_slack_ns,0.080913
+lough_pmx_150,max_delays_ns,6.666
+lough_pmx_150,multicycles,3
+lough_pmx_150,period_ns,6.666
+lough_pmx_150,power_mw,66.8227
+lough_pmx_150,setup_slack_ns,0.087384
+lough_pmx_150,synth_cells,18203
+lough_pmx_150,timed_endpoints,35919
+lough_pmx_150,wire_length_um,2.13859e+06
 lough_pmx_channel_mask,bench_steady_end_ns,494958
 lough_pmx_channel_mask,bench_steady_start_ns,465884
 lough_pmx_channel_mask,bench_vector_cycles,2
