@@ -36,6 +36,13 @@ route_eco_upsize        sign-off    +0.539    0.00      +0.043    0         0   
 route_rebuild           sign-off    +0.539    0.00      +0.043    0         0       409,779
 eco_mask_first          sign-off    +0.361    0.00      +0.0003   0         0       411,197
 eco_mask                sign-off    +0.481    0.00      +0.038    0         0       411,386
+speed_bench             bench       (none)    (none)    (none)    (none)    (none)  (none)
+speed_first             global      -0.002    (none)    (none)    0         (none)  374,090
+                        route
+                        (stopped)
+speed_second            sign-off    -0.044    (none)    (none)    0         (none)  426,789
+signoff_full            sign-off    +0.087    0.00      +0.081    0         0       427,237
+signoff_clean           sign-off    +0.087    0.00      +0.081    0         0       427,237
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -66,3 +73,11 @@ on release 1.0's final database, signed off with
 ``signoff/lough_pmx_channel_mask.toml``. ``eco_mask_first`` ran in a folder
 that held release 1.0's database of ``route_eco_upsize``, and ``eco_mask``
 continued the folder of ``route_rebuild``.
+
+The runs from ``speed_bench`` on are of release 2.0, at a core period of
+6.666 ns. ``speed_bench`` ran sign-off's bench alone. The slack of
+``speed_first`` is that of its first hold step, with one corner loaded, and
+its cell area that of its placed database before the clock tree, the spares
+in and the SRAMs aside. The build folder of ``speed_second`` was lost before
+its TNS, hold slack and DRC count were read. Its cell area is that of its
+final database less the SRAMs.

@@ -130,15 +130,42 @@ failed"), and a spare clock pin moved to a data net fails it
 Hand-off
 ========
 
-``make speed-handoff HANDOFF_RUN=signoff_full`` wrote release 2.0's views
-from this run's final database, and ``scripts/compare_models`` passed on all
-165 arcs at three corners. ``make handoff HANDOFF_RUN=signoff_full`` on
-release 1.0's final database passed too, with the figures of the integration
-notes. The pinout that both write differs from the committed one of run
+``make handoff HANDOFF_RUN=signoff_full``, with the release 2.0 settings,
+periods and folders that ``make speed-handoff`` passes, wrote release 2.0's
+views from this run's final database in another checkout, and
+``scripts/compare_models`` passed on all 165 arcs at three corners. ``make handoff HANDOFF_RUN=signoff_full`` on
+the final databases of releases 1.0 and 1.1 passed too, with the figures of
+the integration notes. The pinout that both write differs from the committed one of run
 ``route_eco_upsize`` only in the run's name.
 
-Not checked
-===========
+Release 2.0's release run, ``signoff run signoff/lough_pmx_150.toml
+--release --out build/signoff/release_150``, ran afterwards on this run's
+folder and ended SIGNOFF PASS with 31 checks, ``record`` included. Its two
+surviving mutants are the two of release 1.0's bench record
+(``runs/mutants.rst``), which this release does not reopen.
 
-The database was not checked with the stricter antenna deck of ``signoff
-help closing``.
+Stricter antenna deck
+=====================
+
+Sign-off's ``antenna`` check passed, and it reads no gate area inside the
+SRAMs. The stricter copy of the kit's antenna deck that ``signoff help
+closing`` gives, which counts no diode that only a higher metal joins, was
+run on the GDS of both releases of this run (18 minutes each). It marks
+three nets into SRAM inputs in each, on the rule Ant.b (cumulative metal
+over gate area, limit 200), all at gates inside the SRAMs:
+
+==========  ====================================================  ==========
+Release     Gate inside the SRAM, nearest input pin               Ratio
+==========  ====================================================  ==========
+1.0         channel 6, near ``A_ADDR[6]`` (y 2965.7 um)           240.3
+1.0         channel 2, y 1686.5 um                                238.0
+1.0         channel 0, y 1006.3 um                                201.5
+2.0         channel 6, near ``A_ADDR[6]`` (y 2965.7 um)           247.0
+2.0         channel 5, near ``A_ADDR[2]`` and ``A_BIST_ADDR[3]``  213.6
+2.0         channel 4, near ``A_DIN[0]`` (y 2048.0 um)            204.7
+==========  ====================================================  ==========
+
+The same help says that a ratio up to 220 may stand, so one net of release
+2.0 and two of release 1.0 are over it. Release 1.0 is locked and was signed
+off with them, and release 2.0 inherits the flow that leaves them. They are
+not repaired in this run, and they are listed as open in the README.
