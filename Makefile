@@ -546,3 +546,6 @@ include eco/channel_mask/rules.mk
 
 # Release 2.0, the 150 MHz grade, built from release 1.1's sources
 include flow/speed_150/rules.mk
+
+# Release 2.1, a metal-only revision of release 2.0 through its spare cells
+include eco/metal_150/rules.mk

@@ -102,6 +102,9 @@ def defined(name):
 
 
 spares_given = [name for name in SPARE_SETTINGS if defined(name)]
+spare_used = None
+if defined("spare_used"):
+    spare_used = [name for name in design.evalTclString('join $spare_used "\\n"').split("\n") if name]
 
 
 report(f"reading {odb_path}")
@@ -670,6 +673,12 @@ for chain in range(CHAINS):
         problems.append(f"{port}: {problem}")
     else:
         predecessor[port] = source
+
+# Keep every spare flip-flop off the chains once spares are in use
+if spare_used is not None:
+    for sink, source in sorted(predecessor.items()):
+        if source in spare_flops:
+            problems.append(f"spare flip-flop {source} feeds {sink} on a scan chain")
 for problem in problems[:20]:
     fail(problem)
 if len(problems) > 20:
@@ -770,6 +779,23 @@ def spare_cells():
     if skipped:
         fail(f"cluster numbers {', '.join(skipped)} are missing")
 
+    # Check the spares that a metal-only revision uses
+    # A used spare keeps its place in the cluster counts and its dont_touch,
+    # and only its input ties and open output are excused.
+    used = set()
+    if spare_used is not None:
+        inst_names = {inst.getName() for inst in insts}
+        spare_names = {inst.getName() for cluster in clusters.values()
+                       for kind, members in cluster.items() if kind not in SPARE_TIES for _, inst in members}
+        for name in spare_used:
+            if name not in inst_names:
+                fail(f"{name} of spare_used is not in the database")
+            elif name not in spare_names:
+                fail(f"{name} of spare_used is no spare cell")
+            else:
+                used.add(name)
+        report(f"spare_used lists {len(spare_used)} cells, {len(used)} of them spare cells")
+
     # Require every kind at its count in every cluster
     for number in numbers:
         for kind, (_, count) in kinds.items():
@@ -820,6 +846,7 @@ def spare_cells():
     tie_limit = None
     tie_loads = {}
     problems = []
+    connected = set()
     for number in numbers:
         for kind, members in sorted(clusters[number].items()):
             for _, inst in sorted(members, key=lambda member: member[0]):
@@ -843,7 +870,10 @@ def spare_cells():
                     net = iterm.getNet()
                     if iterm.isOutputSignal():
                         if net is not None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1:
-                            problems.append(f"output {name}/{pin} drives net {net.getName()}")
+                            if name in used:
+                                connected.add(name)
+                            else:
+                                problems.append(f"output {name}/{pin} drives net {net.getName()}")
                         continue
                     if not iterm.isInputSignal():
                         continue
@@ -856,19 +886,45 @@ def spare_cells():
                         driver = driver_of.get(net.getName(), ("nothing", ""))[0]
                         match = SPARE_NAME.match(driver)
                         if match is None or match.group(1) != number or match.group(2) not in SPARE_TIES:
-                            problems.append(f"input {name}/{pin} is on net {net.getName()}, driven by {driver}, not a tie cell of cluster {number}")
+                            if name in used:
+                                connected.add(name)
+                            else:
+                                problems.append(f"input {name}/{pin} is on net {net.getName()}, driven by {driver}, not a tie cell of cluster {number}")
     for problem in problems[:20]:
         fail(problem)
     if len(problems) > 20:
         fail(f"{len(problems)} problems with the spare cells' pins and dont_touch in all")
+    if spare_used is not None:
+        idle = sorted(used - connected)
+        report(f"{len(connected)} listed spare cells connected, {len(idle)} still tied with open outputs"
+               + (f" ({', '.join(idle)})" if idle else ""))
+
+    # Count the loads of the design's own tie cells too
+    # Replaced design cells keep their places with their inputs tied, so a
+    # tie net outside the clusters can gain loads in a metal-only revision.
+    design_tie_loads = {}
+    if spare_used is not None:
+        for inst in insts:
+            name = inst.getName()
+            if inst.getMaster().getName() not in SPARE_TIES.values() or name in tie_loads:
+                continue
+            if tie_limit is None:
+                tie_limit = libraries.get(inst.getMaster().getName(), {}).get("fanout")
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.isOutputSignal() and net is not None:
+                    design_tie_loads[name] = sum(1 for load in net.getITerms() if load.getInst().getName() != name)
     if tie_limit is None:
         fail("the Liberty views give no fanout limit for the tie cells")
         tie_limit = 0
-    for name, loads in sorted(tie_loads.items()):
+    for name, loads in sorted(tie_loads.items()) + sorted(design_tie_loads.items()):
         if loads > tie_limit:
             fail(f"tie cell {name} drives {loads} pins, more than {tie_limit:.0f}")
     if tie_loads:
         report(f"tie cells drive {min(tie_loads.values())} to {max(tie_loads.values())} pins, limit {tie_limit:.0f}")
+    if design_tie_loads:
+        report(f"{len(design_tie_loads)} tie cells of the design drive "
+               f"{min(design_tie_loads.values())} to {max(design_tie_loads.values())} pins")
 
     # Spread on each side of the logic strip's middle
     west_halos = [inst.getBBox().xMax() + halo for channel, inst in srams.items() if channel % 2 == 0]
@@ -932,6 +988,9 @@ def spare_cells():
 if spares_given:
     begin("spare cells")
     spare_cells()
+elif spare_used is not None:
+    begin("spare cells")
+    fail("the settings list spare_used but define no spare clusters")
 
 # Summary
 failed = [name for name, count in failures.items() if count]

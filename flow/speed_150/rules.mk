@@ -62,6 +62,8 @@ speed-gds: $(SPEED_SYNTH)
 	$(SPEED_MAKE) $(SPEED_FLOW)/6_final.gds $(SPEED_FLOW)/6_final.v
 
 # Sign off release 2.0 with the project's scripts at 6.666 ns
+# Release 2.0 must be the design that was signed off, because release 2.1
+# is a metal-only change on its final database.
 # Its frozen comparison starts from release 1.0's final database, which is
 # therefore a prerequisite here. The scripts run from the copied sources, so
 # that they read release 1.1's chain table, as release 2.0 changes no RTL.
@@ -76,7 +78,10 @@ SPEED_SIGNOFF = $(SPEED_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150.toml \
 # pins, or its stamps would call for a build of their own.
 signoff-lough_pmx_150: THREADS = $(RELEASE_THREADS)
 signoff-lough_pmx_150: $(RELEASE_1_ODB) speed-gds
-	$(SPEED_SIGNOFF) signoff-steps
+	@status=0; \
+	scripts/check_release_hashes --release 2.0 $(SPEED_FLOW) || status=1; \
+	$(SPEED_SIGNOFF) signoff-steps || status=1; \
+	exit $$status
 
 # Sign-off steps alone, on a release 2.0 database that is already built
 speed-steps:
