@@ -7,14 +7,16 @@ architecture of Lough-PMX before design work (R1 to R10) and through the
 Lough-PMX specification (R11 to R14), logic that a mutant run showed to
 serve no function (R15), faults found in the RTL change after the freeze
 (R16 to R18), faults found in the plan of the channel-mask change of
-release 1.1 (C1 to C5) and in its first RTL by its bench (C6), and faults
-found in the 150 MHz change plan of release 2.0 (S1 to S5) and by its bench (S6). Each row gives
-the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. A later change to the architecture is reviewed
-the same way and adds rows. A row stays in the table after its fix lands,
-and its cover must keep passing. A high fault gives wrong output or lost
-configuration in normal use, a medium one does so in a test mode, at a
-corner or in an error case, and a low one only erodes a margin.
+release 1.1 (C1 to C5) and in its first RTL by its bench (C6), faults found
+in the 150 MHz change plan of release 2.0 (S1 to S5) and by its bench (S6),
+and faults found in the plan of release 2.1, the metal-only revision of
+release 2.0 (M1 to M5). Each row gives the failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. A later
+change to the architecture is reviewed the same way and adds rows. A row
+stays in the table after its fix lands, and its cover must keep passing. A
+high fault gives wrong output or lost configuration in normal use, a medium
+one does so in a test mode, at a corner or in an error case, and a low one
+only erodes a margin.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +410,79 @@ corner or in an error case, and a low one only erodes a margin.
      - Run ``speed_bench``, which shows the 8 failures with the scenarios
        at 7.272 ns and 12 passes with scenarios at 6.666 ns, and sign-off's
        bench of release 2.0
+   * - M1
+     - The plan gated the collision bits with the mask register's output.
+       A collision reaches the sticky bit one core period before the output
+       load that carries its slot, the edge at which a mask write takes
+       effect for that load, so the collision was judged by the mask of the
+       previous beat. Setting bit 6 at that edge sent 0 in nibble 6 and
+       still set ``STATUS.collision[6]``, and clearing it sent the colliding
+       strobe with no collision flagged.
+     - Medium
+     - Each collision bit's set term is gated by the mask's next value, the
+       functional D side of the mask flip-flops, at no cell cost. A
+       collision is then suppressed exactly when the load that carries its
+       slot masks that nibble. The specification derives the edge
+       (section Release 2.1).
+     - Release 2.1 bench cases ``mask_edge``, which write the mask at the
+       edge where a collision reaches the sticky bit, setting and clearing,
+       in x1, x2 and x4
+   * - M2
+     - Release 2.0's design description, ``flow/speed_150/design.json``,
+       names release 2.0's copy of the sources. Reused for release 2.1,
+       ``rtl`` would fail on every ``ID`` read and masked collision, the
+       gate-level bench on ``ID`` 0x504D5824 and the collision bits of the
+       mask run, ``bench`` would pass without running the new cases, and
+       the capture simulation would mismatch in about two patterns of
+       three.
+     - High
+     - Release 2.1 has its own design description with release 2.0's
+       clocks, naming its patched copy of the sources, whose scenarios are
+       generated at 6.666 ns. Its scripts run in that copy.
+     - ``eco/metal_150/design.json``, with release 2.1's ``rtl``,
+       ``bench`` and gate-level checks and ``scripts/sim_capture`` on its
+       final netlist
+   * - M3
+     - The floorplan check fails a spare cell whose output drives a net or
+       whose inputs are not tied inside its own cluster. A spare ``mux2``
+       used for a collision bit would end release 2.1's scripts with a
+       failure, so ``make signoff`` could not pass.
+     - Medium
+     - Release 2.1's settings of the floorplan check list the used spare
+       cells by name. They are still counted and ``dont_touch``, but exempt
+       from the tie and open-output rules. The spare flip-flops stay on no
+       chain, and a tie net that takes the inputs of a replaced design cell
+       keeps the limit of 8 loads.
+     - ``scripts/check_floorplan.py`` with release 2.1's settings on its
+       final database in ``make signoff``, seen to fail on a used spare
+       left off the list
+   * - M4
+     - The flow's antenna check reads the SRAM view's gate area, and
+       release 2.0's ECO stage repaired with a ratio margin of 20%, yet the
+       stricter deck marks three nets into SRAM inputs at 247, 214 and 205,
+       because it adds the metal inside the SRAM. That internal ratio
+       depends on the pin, 54.5 on ``A_ADDR[6]`` (55.4 in the view's
+       ``ANTENNAMAXAREACAR``) and 44.3 on ``A_ADDR[0]``, so a target taken
+       from ``A_ADDR[0]`` lets through a net at 155.7 that the deck reads
+       at about 211.
+     - Medium
+     - Every net into an SRAM input is repaired to 144 or less, 200 less
+       the largest internal ratio (a margin of at least 28%), by jumpers
+       only. The nets come from the deck's report on a trial GDS, and the
+       deck runs again on the repaired trial GDS before sign-off.
+     - ``scripts/check_antenna_deck`` on release 2.1's GDS in
+       ``make signoff``, which fails on any net over 200, seen to fail on
+       release 2.0's GDS
+   * - M5
+     - Run ``signoff_clean`` recorded only the first 16 digits of release
+       2.0's DEF and netlist hashes, and the project's hash check takes
+       only full sha256 lines, so the comparison could not be set up from
+       the record.
+     - Low
+     - The full hashes come from a build of release 2.0 at f1933d9 with
+       its pinned thread count whose digests start with the recorded
+       digits (d4e7ae77ac9ae7be for the DEF, 6ba3d315e59c0987 for the
+       netlist), and the record names that build.
+     - ``signoff/release_2.0.sha256``, checked by
+       ``scripts/check_release_hashes`` in ``make signoff``, seen to fail
+       once on a changed input

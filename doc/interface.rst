@@ -151,9 +151,18 @@ The port budgets in nanoseconds are the same in both grades. Where a time
 at the pins follows from the core period, this document gives it at
 137.5 MHz and at 150 MHz.
 
-``ID`` reads 0x504D5814 in release 1.1 and in release 2.0, so it does not
-tell the grades apart. The card tells them apart by the part number on the
-package.
+Releases 1.1 and 2.0 read the same ``ID``, so it does not tell those two
+apart. The card tells them apart by the part number on the package.
+
+Release 2.1
+===========
+
+Release 2.1 is a metal-only revision of release 2.0. Its ports, pad cells,
+pinout, clocks, port budgets and access timing are release 2.0's, and so
+are its registers, with two changes. ``ID`` reads revision 2 (section ID),
+and a strobe collision in a slot that leaves the chip masked does not set
+``STATUS.collision`` (section STATUS). Every other rule of this document
+holds for release 2.1 as it does for release 2.0.
 
 Registers
 =========
@@ -165,9 +174,8 @@ ignores writes. ``rst_n`` sets every register to its reset value.
 =======  ================  ======  ==============  ===================================
 Address  Name              Access  Reset           Content
 =======  ================  ======  ==============  ===================================
-0x00     ID                RO      0x504D5804,     Revision and ``EDGES``
-                                   0x504D5814
-                                   from 1.1
+0x00     ID                RO      Per release,    Revision and ``EDGES``
+                                   section ID
 0x01     CONTROL           RW      0               Mode and soft resets
 0x02     BENES             RW      0 (identity)    Switch controls
 0x03     FRAME_LENGTH      RW      0               Beats per frame
@@ -188,12 +196,38 @@ ID
 Bits     Field         Value
 =======  ============  =====================================================
 [3:0]    ``edges``     ``EDGES``, 4 in the chip
-[7:4]    ``revision``  0 in release 1.0, 1 in releases 1.1 and 2.0
+[7:4]    ``revision``  The release's revision, in the table below
 [31:8]   ``part``      0x504D58
 =======  ============  =====================================================
 
+.. list-table:: ``ID`` of each release
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Release
+     - Core clock
+     - ``ID``
+     - ``revision``
+   * - 1.0
+     - 137.5 MHz
+     - 0x504D5804
+     - 0
+   * - 1.1
+     - 137.5 MHz
+     - 0x504D5814
+     - 1
+   * - 2.0
+     - 150 MHz
+     - 0x504D5814
+     - 1
+   * - 2.1
+     - 150 MHz
+     - 0x504D5824
+     - 2
+
 Read ``ID`` to tell release 1.0 from the later releases before you use
 ``CHANNEL_MASK``. Release 2.0 reads as release 1.1 (section Speed grades).
+Revision 2 is read only on the 150 MHz grade, from release 2.1 on.
 
 CONTROL
 -------
@@ -248,16 +282,36 @@ Bits   Field                Kind    Set when
 [2]    ``frame_error``      Sticky  The frame position check fails
 [3]    ``bist_done``        Live    Copy of the ``bist_done`` pin
 [4]    ``bist_fail``        Live    Copy of the ``bist_fail`` pin
-[15:8] ``collision[7:0]``   Sticky  Bit 8+c, two strobes met in channel c's slot
+[15:8] ``collision[7:0]``   Sticky  Bit 8+c, two strobes met in channel c's slot,
+                                    in release 2.1 only in an unmasked slot
 ====== ===================  ======  ===============================================
 
 Writing 1 to a sticky bit clears it. Writes to live bits are ignored. A read
 returns the bits as they stand when the core performs it.
 
+In releases 1.1 and 2.0 a collision sets its bit whether its slot is masked
+or not. In release 2.1 ``collision[c]`` follows what the edge link shows. A
+collision in channel c's slot sets it only when the output register load
+that carries that slot leaves nibble c unmasked, and a slot that goes out
+with nibble c at 0 because of ``CHANNEL_MASK`` sets nothing. The slot is that
+of the channel that owns the collision (specification, section Strobe
+collisions), so in x2 and x4 the mask bit of the channel whose slot received
+the overrunning strobe decides. For example, in the x2 lane of channels 0
+and 1, a strobe of channel 0 that overruns into channel 1's slot while that
+slot holds its own strobe sets ``collision[1]`` unless bit 1 of the mask is
+set for that load, whatever bit 0 is.
+
+The bit is set one core period before the load that carries the slot. A
+read that the core performs at the edge of that load or later returns it
+set, and an earlier read returns it as it was. Clearing a mask bit sets no
+bit for the collisions that the mask suppressed, and a mask write leaves
+set bits set. Section Where requests meet gives the outcome when a mask
+write or a clearing write meets a collision on one edge.
+
 CHANNEL_MASK
 ------------
 
-Releases 1.1 and 2.0 only. Bit c (c = 0 to 7) masks channel c. While bit c
+From release 1.1 on. Bit c (c = 0 to 7) masks channel c. While bit c
 is 1, every load of the edge-link output register puts 0 in nibble c of
 ``edge_data``, which is drive off and no strobe. Bits [31:8] read 0 and
 ignore writes.
@@ -266,9 +320,11 @@ Nibble c is channel c's slot in every mode, so the mask acts per channel
 whatever ``CONTROL.mode`` is. To turn off an x2 or x4 lane, set the bits of
 every channel of the lane. The bits of one lane can be written in any order.
 
-Only the output register sees the mask. The channel still reads its timing
-sets, the merge keeps each lane's held drive state and carries overrun events
-into the next slot, and ``STATUS.collision`` is set as without the mask. When
+Only the output register sees the mask, and in release 2.1 the collision
+bits too. The channel still reads its timing sets, and the merge keeps each
+lane's held drive state and carries overrun events into the next slot. In
+releases 1.1 and 2.0 ``STATUS.collision`` is set as without the mask, and in
+release 2.1 a collision in a masked slot sets nothing (section STATUS). When
 bit c is cleared, nibble c shows channel c's slot code again from the next
 output register load, with the drive state that the merge holds at that
 point.
@@ -407,15 +463,31 @@ Register writes in traffic
        last alignment. Unless the new length matches the spacing and phase
        of the frames, the receiver reports a frame error. Change it while
        ``CONTROL.link_reset`` is held.
-   * - CHANNEL_MASK (releases 1.1 and 2.0)
+   * - CHANNEL_MASK (from release 1.1)
      - Output register loads at edge 5 or 6 of the write and later use the
        new mask for every nibble, as section Access timing gives, and earlier
        loads the old. No beat mixes them. The first masked beat carries the
        slots of the vector whose edge 0 came 10 core cycles before that
        load.
+   * - CHANNEL_MASK and a collision on one edge (release 2.1)
+     - The mask loads at edge 4 or 5 of the write, the edge at which the
+       collisions of the first beat under the new mask reach ``STATUS``.
+       The new mask decides them, as it decides that beat's nibbles.
+       Setting bit c sends 0 in nibble c of that beat and leaves
+       ``collision[c]`` as it was. Clearing bit c sends that beat's slot
+       with its latest strobe and sets ``collision[c]``. Collisions of
+       earlier beats follow the old mask.
+   * - CHANNEL_MASK while collision bits are set (release 2.1)
+     - Set bits stay set. Clearing a mask bit sets no bit for the
+       collisions that the mask suppressed.
    * - STATUS, clearing write
-     - A sticky bit whose event occurs in the same core cycle as the write
-       of 1 stays set.
+     - A sticky bit whose event reaches it at the edge where the write of 1
+       takes effect stays set. In release 2.1 a collision in a slot that
+       goes out masked is no event, so a write of 1 at that edge clears
+       ``collision[c]``.
+   * - STATUS clearing write and CHANNEL_MASK write
+     - They never act at one edge, because SPI requests reach the core one
+       at a time.
    * - ID, any write
      - Ignored.
 

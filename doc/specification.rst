@@ -8,7 +8,8 @@ symbols to eight channels, and turns each symbol and its timing set into timed
 drive and compare events. It then sends one 4-bit slot code per channel and
 beat on the edge link. The chip is built in IHP SG13G2, runs its core at
 137.5 MHz, and its sign-off is flat, as the single level ``lough_pmx``.
-Release 2.0 is the same design at 150 MHz (section 150 MHz speed grade).
+Release 2.0 is the same design at 150 MHz (section 150 MHz speed grade),
+and release 2.1 is its metal-only revision (section Release 2.1).
 
 The ports and registers, and the outcome wherever two requests meet, are
 given in the Lough-PMX interface document. The pinout and the use of the chip
@@ -405,7 +406,8 @@ A slot can hold two strobes only when a carried strobe meets the slot's own
 strobe. Only the latest one by the tie rule is sent. A collision sets the
 sticky bit ``STATUS.collision[c]`` of the channel c that owns the slot. In x2
 and x4 that is the channel whose slot follows, in the lane, the slot of the
-overrunning strobe.
+overrunning strobe. In release 2.1 a collision in a slot that leaves the
+chip masked sets nothing (section Release 2.1).
 
 A symbol produces at most one strobe, and never on edge 0, so the own events
 of a channel and the events that it carries into the next slot hold at most
@@ -436,9 +438,11 @@ The mask is a register of eight flip-flops in ``pmx_regs``, beside
 ``CONTROL``, reset by ``rst_n`` alone. Its bits run to ``pmx_link_tx`` beside
 ``quiet`` and act in the functional branch of each edge-link output register.
 A load puts 0 in nibble c while bit c is 1 and ``quiet`` is 0, and the slot
-code otherwise. The merge, the carried events, the held drive states and the
-collision bits are computed as without the mask, so clearing a bit shows the
-channel's slot code again, with its held drive state, from the next load.
+code otherwise. The merge, the carried events and the held drive states are
+computed as without the mask, so clearing a bit shows the channel's slot
+code again, with its held drive state, from the next load. In releases 1.1
+and 2.0 the collision bits ignore the mask too, and release 2.1 gates them
+with it (section Release 2.1).
 
 The output registers load on ``clk_half``, which rises at every second
 ``clk`` edge (the even edges of section Pipeline and latency). A mask that
@@ -1629,3 +1633,154 @@ copy of this specification carries.
      - 3,289
      - 3,299
      - 3,299
+
+Release 2.1
+===========
+
+Release 2.1 is the first metal-only revision of release 2.0, made through
+release 2.0's spare cells. It runs at 150 MHz and changes two things in
+function. ``ID`` reads 0x504D5824, and a strobe collision in a slot that
+leaves the chip masked no longer sets ``STATUS.collision``. Its RTL is
+release 2.0's RTL with the patch ``eco/metal_150/rtl.patch`` to
+``pmx_regs``. The rest of this specification, with the figures of section
+150 MHz speed grade, holds for release 2.1 wherever this section gives no
+other.
+
+Revision
+--------
+
+The revision field of ``ID`` reads 2 in release 2.1. Against release 2.0's
+0x504D5814 only bits 4 and 5 change, and the ``part`` and ``edges`` fields
+stay as they are. Releases 1.1 and 2.0 both read revision 1, so revision 2
+is the first that tells the 150 MHz grade apart from release 1.1. The
+Lough-PMX interface document lists the value of each release.
+
+Collisions in masked slots
+--------------------------
+
+A masked channel belongs to a site that is switched off. Its strobes still
+run through the merge, and their collisions are not errors of the sites
+under test. In release 2.1 a collision is suppressed exactly when nibble c
+of the output register load that carries the colliding slot is masked, so
+``STATUS.collision[c]`` agrees with what the edge link shows. The slot and
+its bit belong to the channel that owns the collision (section Strobe
+collisions). In x2 and x4 the mask bit of that channel decides, and the bit
+of the channel whose strobe overran plays no part.
+
+The sticky bits take a collision through a gate on the mask's next value,
+``mask_next``. That is the value that the mask flip-flops load at the same
+``clk`` edge (their functional D input), and it includes a write that waits
+one cycle for a ``clk_half`` edge to pass.
+
+.. code-block:: text
+
+   collision_sticky <= (collision & ~mask_next)
+                     | (collision_sticky & ~({8{status_write}} & word[15:8]))
+
+The edge follows from section Pipeline and latency. The table counts the
+edges of the vector V whose slot holds the collision. The merge's collision
+register is qualified by ``beat``, so it is high for the one cycle after
+edge 8 and the sticky bit sees it at edge 9 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step for V's slot c
+   * - 8
+     - The merge registers the collision.
+   * - 9
+     - ``collision_sticky[c]`` takes it through the gate. This edge is not a
+       ``clk_half`` edge, so a mask write can load here.
+   * - 10
+     - The edge-link output register loads V's slot codes on ``clk_half``,
+       with the mask as the flip-flops hold it after edge 9.
+
+The load at edge 10 uses the mask after edge 9, which is the mask's next
+value at edge 9, and the gate takes that value. The flip-flops' output at
+edge 9 still holds the mask that the load at edge 8 used for the vector
+before V. Gated by that output, V's collision would be judged one beat
+late.
+
+Section Channel mask gives the same edges from the side of the write. A
+mask write loads at edge 4 or 5 of the access timing, never at a
+``clk_half`` edge, so it loads at an odd edge of V's count. The first masked
+load comes one core period later, at edge 5 or 6 of the access timing. When
+the write loads at V's edge 9, V's load at edge 10 is the first under the
+new mask, and V's collision reaches the sticky bit at the edge where the
+mask changes. The gate then sees the new mask, as the load does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mask write loads at
+     - V's nibble c and V's collision in channel c
+   * - V's edge 7 or earlier
+     - Both follow the new mask.
+   * - V's edge 9
+     - Both follow the new mask. Setting bit c sends 0 in nibble c and
+       leaves ``collision[c]`` as it was. Clearing bit c sends V's slot
+       code with its latest strobe and sets ``collision[c]``.
+   * - V's edge 11 or later
+     - Both follow the old mask.
+
+The gate acts on the set term alone. A bit that is already set stays set
+when the mask is written, and clearing a mask bit brings back no collision
+that the mask suppressed. Writing 1 to a bit clears it as before, and a
+collision that passes the gate at the edge of that write leaves the bit
+set. A ``STATUS`` write and a mask load never fall on one edge, because SPI
+requests reach the core one at a time (section SPI protocol). Under
+``CONTROL.datapath_reset`` or BIST the merge registers no collision, as in
+release 2.0.
+
+Taking the next value costs no cell over taking the output, because the
+D side of each mask flip-flop is already a net of release 2.0's layout.
+
+What stays
+----------
+
+Everything else is release 2.0's function: the mask write timing of section
+Channel mask, every reset, BIST, scan, the clocks and timing budgets at
+6.666 ns, the latency of 10 core cycles and the throughput of one vector
+every two core cycles. The patch adds no flip-flop, so release 2.0's chain
+table holds (section Scan chains of release 2.0), with chain 15 at 245
+flip-flops and 3,299 in all. The die, the pad ring and the pin order are
+release 1.0's.
+
+Layout of release 2.1
+---------------------
+
+Release 2.1 changes only Metal1 to Metal5 and their vias. No cell is added,
+moved, removed or resized, and every base layer (wells, diffusion, poly,
+implants, contacts and their fill) is release 2.0's. The ECO starts from
+release 2.0's final database and builds the new logic by connecting pins of
+spare cells near the register block. Their inputs are taken off the tie
+nets and their outputs drive the changed loads. A design cell whose
+function is replaced stays in place with its inputs tied and its output
+unused. Timing is closed with spare cells only (a spare ``buf_4`` or
+inverter pair on a long new net or a hold path). The changed nets are
+routed again, and the grid on Metal5, TopMetal1 and TopMetal2 is kept.
+
+Release 2.0 has three nets into SRAM inputs that the stricter copy of the
+kit's antenna deck (section ihp-sg13g2 of the sign-off's closing notes)
+marks at cumulative ratios of 247, 214 and 205 against the limit of 200
+(run ``signoff_full``). The deck adds the metal inside the SRAM, which the
+flow's check does not count. The SRAM view gives each input its own
+internal cumulative ratio, up to 55.4 (``A_ADDR[6]``), so release 2.1
+repairs every net into an SRAM input to 144 or less (200 less 55.4, rounded
+down). The repair uses jumpers only, because a diode would change the base
+layers.
+
+Release 2.1 is signed off as the level ``lough_pmx_150_metal``. Its frozen
+comparison starts from release 2.0's final database and holds the ports,
+pins, outline, clock tree, base layers and the grid on TopMetal1 and
+TopMetal2, with no cell added, moved, removed or resized. Fill is made
+again by release 2.0's fill step, and the front-end layers of release 2.1's
+GDS are compared with release 2.0's shape by shape, where any difference
+fails.
+
+The ECO's record gives the spare cells used and the clusters left, the nets
+routed again, the deck's ratios on the repaired SRAM inputs and the slack
+of the changed paths.
