@@ -122,3 +122,80 @@
          default: begin
            fail($sformatf("unknown command %02h", op));
            return;
+@@ -818,6 +866,76 @@
+       end
+       $display("scan: chains unloaded after rst_n from a load of all %0ds", (load == 0) ? 1 : 0);
+     end
++
++    run_capture(length, longest);
++  endtask
++
++  // Scan positions of the capture test, counted from each chain's head
++  localparam int POSITION_COLLAR_DATA = 1;
++  localparam int POSITION_MBIST_STATE = 145;
++  localparam int POSITION_MBIST_ELEMENT = 151;
++  localparam int POSITION_MBIST_PHASE = 162;
++  localparam int POSITION_REGS_READ = 167;
++  localparam int CAPTURES = 3;
++
++  // Capture the BIST controller's expected data and every closed read-data gate
++  // Each load puts the BIST controller in March state at a read of one element
++  // code, so each collar takes that element's expected data. The code 6 follows
++  // the last element and must expect zero. The load also sets the register
++  // block's read flag, so the channels see an SRAM read but no launch, and each
++  // channel's read data must hold the word loaded into it.
++  task automatic run_capture(input int length [16], input int longest);
++    logic [263:0] load [16];
++    logic [263:0] unload [16];
++    logic [2:0] elements [CAPTURES];
++    logic expected [CAPTURES];
++    logic [47:0] words [CAPTURES];
++    elements = '{3'd2, 3'd4, 3'd6};
++    expected = '{1'b1, 1'b1, 1'b0};
++    words = '{48'hA5C3_96F0_5A3C, 48'h5A3C_690F_A5C3, 48'h0F1E_2D3C_4B5A};
++    for (int k = 0; k <= CAPTURES; k++) begin
++
++      // Build the next state, with zeros elsewhere
++      for (int i = 0; i < 16; i++) load[i] = '0;
++      if (k < CAPTURES) begin
++        load[1][POSITION_MBIST_STATE +: 3] = 3'd2;
++        load[1][POSITION_MBIST_ELEMENT +: 3] = elements[k];
++        load[1][POSITION_MBIST_PHASE] = 1'b0;
++        load[11][POSITION_REGS_READ] = 1'b1;
++        for (int c = 0; c < 8; c++) load[2 * c + 1][47:0] = words[k];
++      end
++
++      // Unload the last capture while the next state shifts in
++      for (int c = 0; c < longest; c++) begin
++        if (c > 0) @(negedge clk);
++        for (int i = 0; i < 16; i++) begin
++          if (c < length[i]) unload[i][length[i] - 1 - c] = edge_data[i];
++          pat_data[i] = load[i][longest - 1 - c];
++        end
++      end
++      @(negedge clk);
++
++      // Check the collars' expected data and the held read data
++      if (k > 0) begin
++        for (int c = 0; c < 8; c++) begin
++          if (unload[2 * c][POSITION_COLLAR_DATA] !== expected[k - 1])
++            fail($sformatf("channel %0d collar took expected data %b in March element code %0d, not %b", c,
++                           unload[2 * c][POSITION_COLLAR_DATA], elements[k - 1], expected[k - 1]));
++          if (unload[2 * c + 1][47:0] !== words[k - 1])
++            fail($sformatf("channel %0d read data %012h after a capture with its gate closed, loaded %012h", c,
++                           unload[2 * c + 1][47:0], words[k - 1]));
++        end
++        $display("scan: capture %0d unloaded, March element code %0d", k, elements[k - 1]);
++      end
++
++      // Capture one core cycle
++      if (k < CAPTURES) begin
++        pat_data[15:0] = '0;
++        scan_en = 1'b0;
++        @(negedge clk);
++        scan_en = 1'b1;
++      end
++    end
+   endtask
+ 
+   // Run
