@@ -118,7 +118,7 @@ check-floorplan: $(CHECK_ODB)
 
 # Checks that continuous integration runs
 .PHONY: test test-model test-latency test-signoff test-flow test-eco
-TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150
+TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150 test-metal
 
 test:
 	@passed=0; failed=0; \
@@ -348,6 +348,7 @@ SIGNOFF_CONFIG ?= signoff/lough_pmx.toml
 SIGNOFF_DIR ?= build/signoff/lough_pmx
 SIGNOFF_ARGS ?=
 SIM_SCRIPTS ?= scripts
+EXTRA_SIGNOFF_STEPS ?=
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 
 # Delays of the final chip at the slow and fast corners
@@ -401,13 +402,15 @@ sim-reset-fast:
 	$(SIM_SCRIPTS)/sim_reset_xcheck $(FINAL_NETLIST) $(FAST_SDF) $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/reset_fast
 .PHONY: signoff signoff-steps signoff-lough_pmx signoff-lough_pmx_channel_mask
 
-# Sign off the three releases
+# Sign off the four releases
 # Releases 1.0 and 2.0 build side by side, each at its own thread count.
 # Release 1.1's ECO times the nets that it does not touch on release 1.0's
 # sign-off extraction, so it follows release 1.0's sign-off. Release 2.0's
 # sign-off compares its footprint with release 1.0's final database, so it
-# waits for that too. A release runs on when another fails, so that one run
-# lists every miss.
+# waits for that too. Release 2.1 is a metal-only change on release 2.0's
+# final database, so it starts when that database exists and runs beside
+# release 1.1. A release runs on when another fails, so that one run lists
+# every miss.
 # Release 1.0's recorded hashes come from builds at 8 threads, so make
 # signoff pins that count for releases 1.0 and 1.1. Release 2.0 takes
 # SPEED_THREADS, 7 unless given, which fills 15 cores with the two builds.
@@ -415,11 +418,11 @@ RELEASE_THREADS := 8
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-releases THREADS=$(RELEASE_THREADS) || status=1; \
-	echo "signoff: releases 1.0, 1.1 and 2.0 in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 2.0 and 2.1 in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
 .PHONY: signoff-releases signoff-1.x
-signoff-releases: signoff-1.x signoff-lough_pmx_150
+signoff-releases: signoff-1.x signoff-lough_pmx_150 signoff-lough_pmx_150_metal
 
 signoff-1.x: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
@@ -447,7 +450,8 @@ signoff-steps:
 	    "$(MAKE) --no-print-directory -k -j $(THREADS) sim-sdf" \
 	    "scripts/check_current_density $(FLOW_DIR)/6_final.odb $(SIGNOFF_DIR)/ir" \
 	    "openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/6_final.odb" \
-	    "$(SIM_SCRIPTS)/check_latency $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/latency"; do \
+	    "$(SIM_SCRIPTS)/check_latency $(SIM_PERIOD_ARGS) --build $(SIM_BUILD)/latency" \
+	    $(EXTRA_SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $$step; then \
 	    passed=$$((passed + 1)); \

@@ -1,0 +1,508 @@
+# Release 2.1 metal-only ECO
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count $threads
+set output 6_1_eco
+set report $report_dir/$output.rpt
+file mkdir $report_dir
+set file [open $report w]
+close $file
+
+read_db $::env(ECO_START)
+read_libraries
+set block [ord::get_db_block]
+set_global_routing_rules
+source $rc_script
+
+# Spare cells by cluster and kind
+# A spare is free while its output drives nothing. The flip-flops stay out,
+# because the change needs no register.
+set free_spares {}
+set cluster_points {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_c(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend cluster_points $cluster [list $x $y]
+  if {$kind in {dff tiehi tielo}} {
+    continue
+  }
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$output_net eq "NULL"} {
+    dict lappend free_spares $cluster,$kind $inst
+  }
+}
+set cluster_centres {}
+dict for {cluster points} $cluster_points {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  dict set cluster_centres $cluster [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+puts "eco: [dict size $cluster_centres] spare clusters"
+
+# Return the place of an instance pin in database units
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Find the cluster nearest a point that has spares of all the given kinds
+# Every kind must come from one cluster, so that a gate and its inverter
+# stay together. The result is the cluster and its distance, or nothing.
+proc nearest_cluster {kinds point} {
+  set best {}
+  dict for {cluster centre} $::cluster_centres {
+    set available 1
+    foreach kind [lsort -unique $kinds] {
+      set needed [llength [lsearch -all $kinds $kind]]
+      if {![dict exists $::free_spares $cluster,$kind]
+          || [llength [dict get $::free_spares $cluster,$kind]] < $needed} {
+        set available 0
+      }
+    }
+    if {!$available} {
+      continue
+    }
+    set length [distance $centre $point]
+    if {$best eq {} || $length < [lindex $best 1]} {
+      set best [list $cluster $length]
+    }
+  }
+  return $best
+}
+
+# Take spares of the given kinds from the nearest cluster that has them
+proc take_spares {kinds point} {
+  set best [nearest_cluster $kinds $point]
+  if {$best eq {}} {
+    utl::error FLW 701 "No spare cluster has [join $kinds {, }] left"
+  }
+  set cluster [lindex $best 0]
+  set taken {}
+  foreach kind $kinds {
+    set cells [dict get $::free_spares $cluster,$kind]
+    lappend taken [lindex $cells 0]
+    dict set ::free_spares $cluster,$kind [lrange $cells 1 end]
+  }
+  return $taken
+}
+
+# Return the instance that drives a net
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 708 "[$net getName] has no driver"
+}
+
+# Move one pin to a net
+# Spares, their tie nets and the tie cells are dont_touch, which blocks any
+# change of their pins, so the flag is lifted for the change and put back.
+set touched_nets {}
+set used_spares {}
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 702 "[$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+    dict set ::touched_nets [$old getName] 1
+  }
+  if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    dict set ::touched_nets [$net getName] 1
+  }
+  $inst setDoNotTouch $held
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 703 "[$inst getName]/$pin is on no net"
+  }
+  return [$iterm getNet]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 704 "No instance $name"
+  }
+  return $inst
+}
+
+# Record a spare's use and the length of each new connection
+# A connection is measured from the spare to the nearest other pin of its
+# net, which is the stretch that the net gains.
+proc note_spare {inst purpose} {
+  set point [pin_point [lindex [$inst getITerms] 0]]
+  set lengths {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_c* [$net getName]]} {
+      continue
+    }
+    set nearest {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set length [distance $point [pin_point $other]]
+      if {$nearest eq {} || $length < $nearest} {
+        set nearest $length
+      }
+    }
+    lappend lengths [format "%s %.1f um" [[$iterm getMTerm] getName] [ord::dbu_to_microns $nearest]]
+  }
+  lappend ::used_spares [$inst getName]
+  set line [format "%-20s %-26s %s" [$inst getName] $purpose [join $lengths {, }]]
+  puts "eco: $line"
+  set file [open $::report a]
+  puts $file "Spare $line"
+  close $file
+}
+
+# Open the routes for the changes
+global_route -start_incremental
+
+# ID revision 2: bits 4 and 5 of the read data
+# The read multiplexer of pmx_regs takes the ID term of bit 4 in the AOI
+# gate that also carries frame_length[4], whose B1 input is the decoded
+# ID address. Bit 5 has the same term without the ID address, in a NAND
+# gate. The two gates were found by simulating the read-data cones of
+# release 2.0's final netlist against release 2.1's synthesis. Bit 4's gate
+# is replaced by a spare NAND of its first two inputs, which drops the ID
+# term, and bit 5's by a spare AOI with the ID address on B1, which adds it.
+set id_gate [find_inst {u_core.u_regs.gate$84}]
+set id_select [pin_net $id_gate Y]
+set bit4_gate [find_inst {u_core.u_regs.gate$449}]
+set bit5_gate [find_inst {u_core.u_regs.gate$435}]
+if {[[$bit4_gate getMaster] getName] ne "sg13g2_a21oi_1" || [pin_net $bit4_gate B1] ne $id_select
+    || [[pin_net $bit4_gate A2] getName] ne {u_core.frame_length\[4\]}} {
+  utl::error FLW 705 "[$bit4_gate getName] is not bit 4's ID term"
+}
+if {[[$bit5_gate getMaster] getName] ne "sg13g2_nand2_1"
+    || [[pin_net $bit5_gate B] getName] ne {u_core.frame_length\[5\]}} {
+  utl::error FLW 706 "[$bit5_gate getName] is not bit 5's frame-length term"
+}
+
+set bit4_out [pin_net $bit4_gate Y]
+lassign [take_spares nand2 [pin_point [$bit4_gate findITerm Y]]] nand
+move_pin $nand A [pin_net $bit4_gate A1]
+move_pin $nand B [pin_net $bit4_gate A2]
+move_pin $bit4_gate Y NULL
+move_pin $nand Y $bit4_out
+note_spare $nand "ID bit 4"
+
+set bit5_out [pin_net $bit5_gate Y]
+lassign [take_spares aoi21 [pin_point [$bit5_gate findITerm Y]]] aoi
+move_pin $aoi A1 [pin_net $bit5_gate A]
+move_pin $aoi A2 [pin_net $bit5_gate B]
+move_pin $aoi B1 $id_select
+move_pin $bit5_gate Y NULL
+move_pin $aoi Y $bit5_out
+note_spare $aoi "ID bit 5"
+
+# Collision bits gated by the mask's next value
+# Each sticky bit's D input comes from a NAND with an inverted input that
+# takes the collision pulse. That input gets the collision with the mask
+# bit's D side low: a spare multiplexer selecting its tied-low input where
+# the cluster has one, and else an inverter and a NOR gate.
+for {set channel 0} {$channel < 8} {incr channel} {
+  set sticky [find_inst "u_core.u_regs.collision_sticky\\\[$channel\\\]"]
+  set mask [find_inst "u_core.u_regs.channel_mask\\\[$channel\\\]"]
+  set collision [$block findNet "u_core.collision\\\[$channel\\\]"]
+  set mask_next [pin_net $mask D]
+  set set_gate [driver [pin_net $sticky D]]
+  set set_pin {}
+  foreach iterm [$set_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $collision} {
+      set set_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$set_pin eq {}} {
+    utl::error FLW 707 "[$set_gate getName] does not take u_core.collision\[$channel\]"
+  }
+  set point [pin_point [$set_gate findITerm $set_pin]]
+  set gated [odb::dbNet_create $block eco_collision_gated_$channel]
+  set by_mux [nearest_cluster mux2 $point]
+  set by_nor [nearest_cluster {inv nor2} $point]
+  if {$by_mux eq {} || ($by_nor ne {} && [lindex $by_nor 1] < [lindex $by_mux 1])} {
+    lassign [take_spares {inv nor2} $point] inverter nor
+    set inverted [odb::dbNet_create $block eco_collision_inverted_$channel]
+    move_pin $inverter A $collision
+    move_pin $inverter Y $inverted
+    move_pin $nor A $inverted
+    move_pin $nor B $mask_next
+    move_pin $set_gate $set_pin $gated
+    move_pin $nor Y $gated
+    note_spare $inverter "collision $channel inverter"
+    note_spare $nor "collision $channel gate"
+  } else {
+    lassign [take_spares mux2 $point] mux
+    move_pin $mux A0 $collision
+    move_pin $mux S $mask_next
+    move_pin $set_gate $set_pin $gated
+    move_pin $mux X $gated
+    note_spare $mux "collision $channel gate"
+  }
+}
+
+# Stop on any input of a used spare left open, and keep the spares untouched
+foreach name $used_spares {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 709 "Spare input $name/[[$iterm getMTerm] getName] is open"
+    }
+  }
+  $inst setDoNotTouch 1
+}
+set file [open $report a]
+puts $file "Spare cells used [llength $used_spares]: [join $used_spares { }]"
+close $file
+
+# Stop where the settings list other spares than those used
+# The floorplan check reads spare_used, so the two lists must agree.
+if {[lsort $used_spares] ne [lsort $spare_used]} {
+  utl::error FLW 715 "spare_used of the settings differs from the spares used: [lsort $used_spares]"
+}
+
+# Route the changed nets again
+# Every net whose pins changed loses its wires and is routed again from a new
+# global route. Every other wire stays as it is where the router allows.
+set rerouted {}
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $net
+}
+puts "eco: [llength $rerouted] nets to route again"
+route_without_overflow "ECO patch" -end_incremental
+
+# Lift the guides next to a gate pin by two layers
+# This is a jumper: the wire that reaches the pin on Metal2 or Metal3 from
+# a run of more than one cell of the routing grid takes that run on Metal4
+# or Metal5 instead, and drops to the pin through a stack of vias. Until
+# the upper layer is made, the gate sees only the stack, and once it is made
+# the driver is joined too. repair_antennas inserts jumpers only where no
+# net has detailed wires, and no diode can be added, because a diode is a
+# new cell.
+proc lift_guides {iterm} {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tech [[ord::get_db] getTech]
+  set lifted 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set name [$layer getName]
+    if {$name ni {Metal2 Metal3}} {
+      continue
+    }
+    set rect [$guide getBox]
+    if {$x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} {
+      continue
+    }
+    set cell [expr {min([$rect dx], [$rect dy])}]
+    set length [expr {max([$rect dx], [$rect dy])}]
+    if {$length < 2 * $cell} {
+      continue
+    }
+    set upper [$tech findLayer [dict get {Metal2 Metal4 Metal3 Metal5} $name]]
+    set jumper [odb::dbGuide_create $net $upper $upper $rect 0]
+    $jumper setIsJumper 1
+
+    # Add the via stacks at both ends of the run
+    if {[$rect dx] > [$rect dy]} {
+      set ends [list [list [$rect xMin] [$rect yMin] [expr {[$rect xMin] + $cell}] [$rect yMax]] \
+        [list [expr {[$rect xMax] - $cell}] [$rect yMin] [$rect xMax] [$rect yMax]]]
+    } else {
+      set ends [list [list [$rect xMin] [$rect yMin] [$rect xMax] [expr {[$rect yMin] + $cell}]] \
+        [list [$rect xMin] [expr {[$rect yMax] - $cell}] [$rect xMax] [$rect yMax]]]
+    }
+    foreach end $ends {
+      set end_rect [odb::new_Rect {*}$end]
+      for {set level [$layer getRoutingLevel]} {$level <= [$upper getRoutingLevel]} {incr level} {
+        set stack [$tech findRoutingLayer $level]
+        odb::dbGuide_create $net $stack $stack $end_rect 0
+      }
+    }
+    odb::dbGuide_destroy $guide
+    incr lifted
+  }
+  return $lifted
+}
+
+# Take a net's wires off and lift its guides at the given gate pins
+proc jumper_net {net iterms reason} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set lifted 0
+  foreach iterm $iterms {
+    incr lifted [lift_guides $iterm]
+  }
+  set line [format "Jumper %-36s %d runs lifted at %d pins, %s" [$net getName] $lifted [llength $iterms] $reason]
+  puts "eco: $line"
+  set file [open $::report a]
+  puts $file $line
+  close $file
+  dict set ::touched_nets [$net getName] 1
+  if {[lsearch -exact $::rerouted $net] < 0} {
+    lappend ::rerouted $net
+  }
+}
+
+# Read the gate pins that an antenna report marks as violated
+proc violated_pins {report_file} {
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set pins {}
+  set net {}
+  set pin {}
+  foreach line [split $text \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne {}} {
+      dict set pins $net $pin 1
+    }
+  }
+  set result {}
+  dict for {net names} $pins {
+    set db_net [$::block findNet $net]
+    if {$db_net eq "NULL"} {
+      utl::error FLW 711 "Antenna report names an unknown net $net"
+    }
+    set iterms {}
+    foreach iterm [$db_net getITerms] {
+      set full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $names $full]} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] == 0} {
+      utl::error FLW 712 "No pin of $net matches the antenna report"
+    }
+    lappend result $db_net $iterms
+  }
+  return $result
+}
+
+# Jumpers into the SRAM inputs that the stricter deck marks
+# The deck adds the metal inside the SRAM, which the flow's check does not
+# count, so each net listed in the settings gets a jumper at its SRAM pin.
+foreach name $sram_antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 713 "No net $name of sram_antenna_nets"
+  }
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master && [$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms] == 0} {
+    utl::error FLW 714 "$name drives no SRAM input"
+  }
+  jumper_net $net $iterms "SRAM input marked by the stricter deck"
+}
+
+# Route in detail, and add jumpers where the flow's check finds a violation
+set drc $report_dir/${output}_drc.rpt
+detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+set round 0
+while {[set antenna_nets [check_antennas -report_file $report_dir/${output}_antennas_$round.rpt]] > 0 && $round < 3} {
+  incr round
+  foreach {net iterms} [violated_pins $report_dir/${output}_antennas_[expr {$round - 1}].rpt] {
+    jumper_net $net $iterms "flow antenna check, round $round"
+  }
+  detailed_route -output_drc $drc -verbose 1
+}
+check_route_markers $output
+set file [open $report a]
+puts $file "Antenna nets after $round rounds of jumpers $antenna_nets"
+close $file
+if {$antenna_nets > 0} {
+  utl::error FLW 710 "$antenna_nets nets break an antenna rule, see $report_dir/${output}_antennas_$round.rpt"
+}
+
+write_stage $output
+
+# Report the length of each net routed again
+set file [open $report a]
+foreach net $rerouted {
+  utl::teeStringBegin
+  report_wire_length -net [$net getName] -detailed_route
+  set log [utl::teeStringEnd]
+  if {![regexp {wire length: ([0-9.]+)um} $log -> length]} {
+    utl::error FLW 717 "No detailed wire length for [$net getName]"
+  }
+  puts $file [format "Routed %-40s %8.1f um, %d pins" [$net getName] $length [llength [$net getITerms]]]
+}
+close $file
+
+# Report the flow's cumulative ratio on each jumpered SRAM input
+# The deck adds up to 70.25 inside the SRAM, so these nets aim at
+# sram_antenna_aim on every layer where no driver protects the gate.
+set file [open $report a]
+foreach name $sram_antenna_nets {
+  set rpt $report_dir/${output}_antenna_$name.rpt
+  check_antennas -net $name -verbose -report_file $rpt
+  set input [open $rpt]
+  set text [read $input]
+  close $input
+  set worst 0
+  foreach {match ratio} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\n\s+Required ratio:\s+200\.00 \(Cumulative area\)} $text] {
+    set worst [expr {max($worst, $ratio)}]
+  }
+  set verdict [expr {$worst <= $sram_antenna_aim ? "within" : "OVER"}]
+  puts $file [format "SRAM input %-20s worst unprotected cumulative ratio %.1f, %s the aim of %d" $name $worst $verdict $sram_antenna_aim]
+  puts [format "eco: SRAM input %s worst unprotected cumulative ratio %.1f, %s the aim of %d" $name $worst $verdict $sram_antenna_aim]
+  if {$worst > $sram_antenna_aim} {
+    utl::warn FLW 716 "$name stays over the aim of $sram_antenna_aim"
+  }
+}
+close $file
+
+
+# Extract the routed wires for the timing reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $flow_dir/$output.spef
