@@ -466,10 +466,13 @@ only erodes a margin.
        from ``A_ADDR[0]`` lets through a net at 155.7 that the deck reads
        at about 211.
      - Medium
-     - Every net into an SRAM input is repaired to 144 or less, 200 less
-       the largest internal ratio (a margin of at least 28%), by jumpers
-       only. The nets come from the deck's report on a trial GDS, and the
-       deck runs again on the repaired trial GDS before sign-off.
+     - Every net into an SRAM input that the deck marks is repaired by
+       jumpers only, aiming at 200 less the largest internal ratio. The
+       review took that as 55.4 and the aim as 144. The deck's check traced
+       the view's own ratios up to 70.25 (``A_ADDR[5]``, run
+       ``metal_deck``), so the aim is 129. The nets come from the deck's
+       report on release 2.0's GDS, and the deck runs again on release
+       2.1's GDS before sign-off.
      - ``scripts/check_antenna_deck`` on release 2.1's GDS in
        ``make signoff``, which fails on any net over 200, seen to fail on
        release 2.0's GDS

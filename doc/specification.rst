@@ -1766,12 +1766,15 @@ routed again, and the grid on Metal5, TopMetal1 and TopMetal2 is kept.
 Release 2.0 has three nets into SRAM inputs that the stricter copy of the
 kit's antenna deck (section ihp-sg13g2 of the sign-off's closing notes)
 marks at cumulative ratios of 247, 214 and 205 against the limit of 200
-(run ``signoff_full``). The deck adds the metal inside the SRAM, which the
-flow's check does not count. The SRAM view gives each input its own
-internal cumulative ratio, up to 55.4 (``A_ADDR[6]``), so release 2.1
-repairs every net into an SRAM input to 144 or less (200 less 55.4, rounded
-down). The repair uses jumpers only, because a diode would change the base
-layers.
+(run ``signoff_full``). Traced inside the SRAM, they are the nets into
+``A_BIST_ADDR[6]`` of channel 6, ``A_BIST_ADDR[5]`` of channel 5 and
+``A_DIN[0]`` of channel 4 (run ``metal_deck``). The deck adds the metal
+inside the SRAM, which the flow's check does not count, and each deck
+figure is the flow's ratio on the marked layer plus the pin's own ratio in
+the SRAM view. The view gives its inputs own ratios of up to 70.25
+(``A_ADDR[5]``), so release 2.1 repairs each marked net to a flow ratio of
+129 or less (200 less 70.25, rounded down). The repair uses jumpers only,
+because a diode would change the base layers.
 
 Release 2.1 is signed off as the level ``lough_pmx_150_metal``. Its frozen
 comparison starts from release 2.0's final database and holds the ports,

@@ -62,10 +62,12 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# Find the cluster nearest a point that has spares of all the given kinds
-# Every kind must come from one cluster, so that a gate and its inverter
-# stay together. The result is the cluster and its distance, or nothing.
-proc nearest_cluster {kinds point} {
+# Find the cluster nearest a set of points that has spares of all the kinds
+# The distance is the sum over the points, which are the pins that the new
+# cell drives and the drivers of its short inputs. Every kind must come from
+# one cluster, so that a gate and its inverter stay together. The result is
+# the cluster and its distance, or nothing.
+proc nearest_cluster {kinds points} {
   set best {}
   dict for {cluster centre} $::cluster_centres {
     set available 1
@@ -79,7 +81,10 @@ proc nearest_cluster {kinds point} {
     if {!$available} {
       continue
     }
-    set length [distance $centre $point]
+    set length 0
+    foreach point $points {
+      incr length [distance $centre $point]
+    }
     if {$best eq {} || $length < [lindex $best 1]} {
       set best [list $cluster $length]
     }
@@ -88,8 +93,8 @@ proc nearest_cluster {kinds point} {
 }
 
 # Take spares of the given kinds from the nearest cluster that has them
-proc take_spares {kinds point} {
-  set best [nearest_cluster $kinds $point]
+proc take_spares {kinds points} {
+  set best [nearest_cluster $kinds $points]
   if {$best eq {}} {
     utl::error FLW 701 "No spare cluster has [join $kinds {, }] left"
   }
@@ -101,6 +106,16 @@ proc take_spares {kinds point} {
     dict set ::free_spares $cluster,$kind [lrange $cells 1 end]
   }
   return $taken
+}
+
+# Return the pin that drives a net
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 718 "[$net getName] has no driver"
 }
 
 # Return the instance that drives a net
@@ -215,7 +230,8 @@ if {[[$bit5_gate getMaster] getName] ne "sg13g2_nand2_1"
 }
 
 set bit4_out [pin_net $bit4_gate Y]
-lassign [take_spares nand2 [pin_point [$bit4_gate findITerm Y]]] nand
+lassign [take_spares nand2 [list [pin_point [$bit4_gate findITerm Y]] \
+  [pin_point [driver_pin [pin_net $bit4_gate A1]]] [pin_point [driver_pin [pin_net $bit4_gate A2]]]]] nand
 move_pin $nand A [pin_net $bit4_gate A1]
 move_pin $nand B [pin_net $bit4_gate A2]
 move_pin $bit4_gate Y NULL
@@ -223,7 +239,9 @@ move_pin $nand Y $bit4_out
 note_spare $nand "ID bit 4"
 
 set bit5_out [pin_net $bit5_gate Y]
-lassign [take_spares aoi21 [pin_point [$bit5_gate findITerm Y]]] aoi
+lassign [take_spares aoi21 [list [pin_point [$bit5_gate findITerm Y]] \
+  [pin_point [driver_pin [pin_net $bit5_gate A]]] [pin_point [driver_pin [pin_net $bit5_gate B]]] \
+  [pin_point [driver_pin $id_select]]]] aoi
 move_pin $aoi A1 [pin_net $bit5_gate A]
 move_pin $aoi A2 [pin_net $bit5_gate B]
 move_pin $aoi B1 $id_select
@@ -234,8 +252,14 @@ note_spare $aoi "ID bit 5"
 # Collision bits gated by the mask's next value
 # Each sticky bit's D input comes from a NAND with an inverted input that
 # takes the collision pulse. That input gets the collision with the mask
-# bit's D side low: a spare multiplexer selecting its tied-low input where
-# the cluster has one, and else an inverter and a NOR gate.
+# bit's D side low: a spare multiplexer selecting its tied-low input, or an
+# inverter and a NOR gate. The mask's D side is driven by a small gate in
+# the register block and reaches the sticky bit within one cycle, so the
+# bits take their clusters in order of distance, nearest first, with the
+# distance to that gate counted.
+set buffer_length 150.0
+set gated_nets {}
+set pending {}
 for {set channel 0} {$channel < 8} {incr channel} {
   set sticky [find_inst "u_core.u_regs.collision_sticky\\\[$channel\\\]"]
   set mask [find_inst "u_core.u_regs.channel_mask\\\[$channel\\\]"]
@@ -251,29 +275,67 @@ for {set channel 0} {$channel < 8} {incr channel} {
   if {$set_pin eq {}} {
     utl::error FLW 707 "[$set_gate getName] does not take u_core.collision\[$channel\]"
   }
-  set point [pin_point [$set_gate findITerm $set_pin]]
+  set points [list [pin_point [$set_gate findITerm $set_pin]] [pin_point [driver_pin $mask_next]]]
+  dict set pending $channel [list $collision $mask_next $set_gate $set_pin $points]
+}
+while {[dict size $pending] > 0} {
+  set best {}
+  dict for {channel entry} $pending {
+    set points [lindex $entry 4]
+    foreach kinds {mux2 {inv nor2}} {
+      set found [nearest_cluster $kinds $points]
+      if {$found ne {} && ($best eq {} || [lindex $found 1] < [lindex $best 2])} {
+        set best [list $channel $kinds [lindex $found 1]]
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 701 "No spare cluster is left for the collision gates"
+  }
+  lassign $best channel kinds
+  lassign [dict get $pending $channel] collision mask_next set_gate set_pin points
+  dict unset pending $channel
   set gated [odb::dbNet_create $block eco_collision_gated_$channel]
-  set by_mux [nearest_cluster mux2 $point]
-  set by_nor [nearest_cluster {inv nor2} $point]
-  if {$by_mux eq {} || ($by_nor ne {} && [lindex $by_nor 1] < [lindex $by_mux 1])} {
-    lassign [take_spares {inv nor2} $point] inverter nor
+  if {$kinds eq "mux2"} {
+    lassign [take_spares mux2 $points] gate
+    move_pin $gate A0 $collision
+    move_pin $gate S $mask_next
+    set output X
+  } else {
+    lassign [take_spares {inv nor2} $points] inverter gate
     set inverted [odb::dbNet_create $block eco_collision_inverted_$channel]
     move_pin $inverter A $collision
     move_pin $inverter Y $inverted
-    move_pin $nor A $inverted
-    move_pin $nor B $mask_next
-    move_pin $set_gate $set_pin $gated
-    move_pin $nor Y $gated
+    move_pin $gate A $inverted
+    move_pin $gate B $mask_next
     note_spare $inverter "collision $channel inverter"
-    note_spare $nor "collision $channel gate"
-  } else {
-    lassign [take_spares mux2 $point] mux
-    move_pin $mux A0 $collision
-    move_pin $mux S $mask_next
-    move_pin $set_gate $set_pin $gated
-    move_pin $mux X $gated
-    note_spare $mux "collision $channel gate"
+    set output Y
   }
+  move_pin $set_gate $set_pin $gated
+  move_pin $gate $output $gated
+  set gate_point [pin_point [lindex [$gate getITerms] 0]]
+  lappend gated_nets [list [distance $gate_point [lindex $points 0]] $channel $gate $output $gated]
+}
+
+# Buffer the longest gated nets with their cluster's buf_4
+# The gate's small output stage took 0.83 ns over 244 um at the slow corner
+# in run metal_timing, which left the sticky bit 0.03 ns.
+foreach entry [lsort -integer -decreasing -index 0 $gated_nets] {
+  lassign $entry length channel gate output gated
+  regexp {^spare_c(\d+)_} [$gate getName] -> cluster
+  if {[ord::dbu_to_microns $length] <= $buffer_length
+      || ![dict exists $free_spares $cluster,buf4] || [llength [dict get $free_spares $cluster,buf4]] == 0} {
+    continue
+  }
+  lassign [take_spares buf4 [list [pin_point [lindex [$gate getITerms] 0]]]] buffer
+  set driven [odb::dbNet_create $block eco_collision_driven_$channel]
+  move_pin $gate $output $driven
+  move_pin $buffer A $driven
+  move_pin $buffer X $gated
+  note_spare $buffer "collision $channel buffer"
+}
+foreach entry $gated_nets {
+  note_spare [lindex $entry 2] "collision [lindex $entry 1] gate"
 }
 
 # Stop on any input of a used spare left open, and keep the spares untouched
@@ -289,6 +351,12 @@ foreach name $used_spares {
 set file [open $report a]
 puts $file "Spare cells used [llength $used_spares]: [join $used_spares { }]"
 close $file
+
+# List the choice alone where ECO_SELECT_ONLY asks for it
+if {[info exists ::env(ECO_SELECT_ONLY)]} {
+  puts "eco: spares chosen: [lsort $used_spares]"
+  exit
+}
 
 # Stop where the settings list other spares than those used
 # The floorplan check reads spare_used, so the two lists must agree.
@@ -314,7 +382,8 @@ route_without_overflow "ECO patch" -end_incremental
 # Lift the guides next to a gate pin by two layers
 # This is a jumper: the wire that reaches the pin on Metal2 or Metal3 from
 # a run of more than one cell of the routing grid takes that run on Metal4
-# or Metal5 instead, and drops to the pin through a stack of vias. Until
+# or Metal5 instead, and drops to the pin through a stack of vias. A Metal4
+# run is moved aside instead (shift_run). Until
 # the upper layer is made, the gate sees only the stack, and once it is made
 # the driver is joined too. repair_antennas inserts jumpers only where no
 # net has detailed wires, and no diode can be added, because a diode is a
@@ -329,16 +398,23 @@ proc lift_guides {iterm} {
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     set name [$layer getName]
-    if {$name ni {Metal2 Metal3}} {
+    if {$name ni {Metal2 Metal3 Metal4}} {
       continue
     }
     set rect [$guide getBox]
-    if {$x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} {
-      continue
-    }
     set cell [expr {min([$rect dx], [$rect dy])}]
     set length [expr {max([$rect dx], [$rect dy])}]
     if {$length < 2 * $cell} {
+      continue
+    }
+
+    # Take runs that hold the pin's cell or end next to it
+    if {$x < [$rect xMin] - $cell || $x > [$rect xMax] + $cell
+        || $y < [$rect yMin] - $cell || $y > [$rect yMax] + $cell} {
+      continue
+    }
+    if {$name eq "Metal4"} {
+      incr lifted [shift_run $iterm $guide]
       continue
     }
     set upper [$tech findLayer [dict get {Metal2 Metal4 Metal3 Metal5} $name]]
@@ -364,6 +440,56 @@ proc lift_guides {iterm} {
     incr lifted
   }
   return $lifted
+}
+
+# Move an upright Metal4 run off a gate pin's column
+# No layer above Metal4 runs upright within the signal layers, so a Metal4
+# run that reaches the pin is moved one cell of the routing grid away from
+# the pin's cell. A Metal5 bridge joins it to the pin's via stack, and a
+# Metal3 bridge joins its far end to the rest of the route, so the gate
+# sees the run only once Metal5 is made.
+proc shift_run {iterm guide} {
+  set net [$iterm getNet]
+  set tech [[ord::get_db] getTech]
+  set rect [$guide getBox]
+  set cell [$rect dx]
+  if {[$rect dy] < 2 * $cell} {
+    return 0
+  }
+  set inst_box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step [expr {$pin_x <= ([$inst_box xMin] + [$inst_box xMax]) / 2 ? -$cell : $cell}]
+  set row_low [expr {[$rect yMin] + (($pin_y - [$rect yMin]) / $cell) * $cell}]
+  set at_bottom [expr {$row_low - [$rect yMin] < [$rect yMax] - $row_low - $cell}]
+  set x_low [$rect xMin]
+  set shifted_low [expr {$x_low + $step}]
+  set bridge_low [expr {min($x_low, $shifted_low)}]
+  if {$at_bottom} {
+    set far_low [expr {[$rect yMax] - $cell}]
+  } else {
+    set far_low [$rect yMin]
+  }
+  set metal3 [$tech findLayer Metal3]
+  set metal4 [$tech findLayer Metal4]
+  set metal5 [$tech findLayer Metal5]
+  set boxes [list \
+    $metal4 [list $shifted_low [$rect yMin] [expr {$shifted_low + $cell}] [$rect yMax]] \
+    $metal5 [list $bridge_low $row_low [expr {$bridge_low + 2 * $cell}] [expr {$row_low + $cell}]] \
+    $metal4 [list $shifted_low $row_low [expr {$shifted_low + $cell}] [expr {$row_low + $cell}]] \
+    $metal3 [list $bridge_low $far_low [expr {$bridge_low + 2 * $cell}] [expr {$far_low + $cell}]]]
+  foreach level {2 3 4 5} {
+    lappend boxes [$tech findRoutingLayer $level] [list $x_low $row_low [expr {$x_low + $cell}] [expr {$row_low + $cell}]]
+  }
+  foreach {layer box} $boxes {
+    set created [odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0]
+    if {$layer eq $metal5} {
+      $created setIsJumper 1
+    }
+  }
+  odb::dbGuide_destroy $guide
+  return 1
 }
 
 # Take a net's wires off and lift its guides at the given gate pins
@@ -479,28 +605,9 @@ foreach net $rerouted {
 close $file
 
 # Report the flow's cumulative ratio on each jumpered SRAM input
-# The deck adds up to 70.25 inside the SRAM, so these nets aim at
-# sram_antenna_aim on every layer where no driver protects the gate.
-set file [open $report a]
-foreach name $sram_antenna_nets {
-  set rpt $report_dir/${output}_antenna_$name.rpt
-  check_antennas -net $name -verbose -report_file $rpt
-  set input [open $rpt]
-  set text [read $input]
-  close $input
-  set worst 0
-  foreach {match ratio} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\n\s+Required ratio:\s+200\.00 \(Cumulative area\)} $text] {
-    set worst [expr {max($worst, $ratio)}]
-  }
-  set verdict [expr {$worst <= $sram_antenna_aim ? "within" : "OVER"}]
-  puts $file [format "SRAM input %-20s worst unprotected cumulative ratio %.1f, %s the aim of %d" $name $worst $verdict $sram_antenna_aim]
-  puts [format "eco: SRAM input %s worst unprotected cumulative ratio %.1f, %s the aim of %d" $name $worst $verdict $sram_antenna_aim]
-  if {$worst > $sram_antenna_aim} {
-    utl::warn FLW 716 "$name stays over the aim of $sram_antenna_aim"
-  }
-}
-close $file
-
+# check_antennas -net starts the detailed router again in a session that
+# has routed, so a session of its own reads the written database.
+exec openroad -no_init -no_splash -exit $::env(ECO_SCRIPT_DIR)/sram_antennas.tcl >@ stdout 2>@ stderr
 
 # Extract the routed wires for the timing reports
 define_process_corner -ext_model_index 0 X

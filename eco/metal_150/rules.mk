@@ -74,19 +74,23 @@ $(METAL_FLOW)/views/%.lib: $(KIT)/lib/%.lib
 	grep -q 'max_capacitance  : 0.064' $@
 
 # Connect the spare cells, route the changed nets and repair the antennas
-$(METAL_STAMPS)/eco: $(METAL_DIR)/eco.tcl $(METAL_SETTINGS) $(CORNER_COMMON) $(METAL_VIEWS) $(CONSTRAINTS) $(METAL_START) FORCE
+$(METAL_STAMPS)/eco: $(METAL_DIR)/eco.tcl $(METAL_DIR)/sram_antennas.tcl $(METAL_SETTINGS) $(CORNER_COMMON) $(METAL_VIEWS) $(CONSTRAINTS) $(METAL_START) FORCE
 	$(call metal_stamp,eco THREADS=$(THREADS),$(filter-out FORCE,$^))
 
 $(METAL_FLOW)/6_1_eco.odb: $(METAL_STAMPS)/eco
 	@mkdir -p $(METAL_FLOW)/logs $(METAL_FLOW)/reports
 	@echo "make: running $(METAL_DIR)/eco.tcl"
 	@start=$$(date +%s); \
-	ECO_START=$(METAL_START) FLOW_DIR=$(METAL_FLOW) RELEASE_SETTINGS=$(METAL_SETTINGS) \
+	ECO_START=$(METAL_START) ECO_SCRIPT_DIR=$(METAL_DIR) FLOW_DIR=$(METAL_FLOW) RELEASE_SETTINGS=$(METAL_SETTINGS) \
 	  CORE_PERIOD=6.666 PAT_PERIOD=13.332 NETLIST=$(METAL_SYNTH) \
 	  $(OPENROAD) -log $(METAL_FLOW)/logs/6_1_eco.log $(METAL_DIR)/eco.tcl; \
 	echo "make: $(notdir $@) written in $$(( $$(date +%s) - start )) s"
 
 # Final database, netlist and GDS of release 2.1
+# A make session on release 2.1's flow folder, as for its timing, sign-off
+# steps and hand-off, reads the generic rules of the Makefile for these
+# files and builds none of them, so the rules below stay out of it.
+ifneq ($(FLOW_DIR),$(METAL_FLOW))
 $(METAL_STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(METAL_VIEWS) $(METAL_FLOW)/6_1_eco.odb FORCE
 	$(call metal_stamp,finish THREADS=$(THREADS),$(filter-out FORCE,$^))
 
@@ -102,6 +106,7 @@ $(METAL_STAMPS)/gds: $(METAL_FLOW)/6_final.odb flow/stream.py flow/fill.py $(STR
 
 $(METAL_FLOW)/6_final.gds: $(METAL_STAMPS)/gds
 	$(call stream_and_fill,$(METAL_FLOW))
+endif
 
 # Timing of each mode at each corner on the ECO's extraction
 metal-timing:

@@ -6,10 +6,11 @@ source flow/speed_150/settings.tcl
 # The floorplan check excuses these from the tie and open-output rules and
 # fails any other spare cell that is connected.
 set spare_used {
-  spare_c10_inv_0 spare_c10_inv_1 spare_c10_mux2_0 spare_c10_nor2_0 spare_c10_nor2_1
-  spare_c11_aoi21_0 spare_c11_mux2_0
-  spare_c31_mux2_0
-  spare_c32_inv_0 spare_c32_inv_1 spare_c32_mux2_0 spare_c32_nand2_0 spare_c32_nor2_0 spare_c32_nor2_1
+  spare_c31_inv_0 spare_c31_mux2_0 spare_c31_nor2_0
+  spare_c32_aoi21_0 spare_c32_inv_0 spare_c32_inv_1 spare_c32_mux2_0 spare_c32_nand2_0
+  spare_c32_nor2_0 spare_c32_nor2_1
+  spare_c33_buf4_0 spare_c33_inv_0 spare_c33_inv_1 spare_c33_mux2_0 spare_c33_nor2_0
+  spare_c33_nor2_1
 }
 
 # Nets into SRAM inputs that the stricter antenna deck marks
