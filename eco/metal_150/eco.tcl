@@ -300,7 +300,7 @@ while {[dict size $pending] > 0} {
     lassign [take_spares mux2 $points] gate
     move_pin $gate A0 $collision
     move_pin $gate S $mask_next
-    set output X
+    set gate_output X
   } else {
     lassign [take_spares {inv nor2} $points] inverter gate
     set inverted [odb::dbNet_create $block eco_collision_inverted_$channel]
@@ -309,19 +309,19 @@ while {[dict size $pending] > 0} {
     move_pin $gate A $inverted
     move_pin $gate B $mask_next
     note_spare $inverter "collision $channel inverter"
-    set output Y
+    set gate_output Y
   }
   move_pin $set_gate $set_pin $gated
-  move_pin $gate $output $gated
+  move_pin $gate $gate_output $gated
   set gate_point [pin_point [lindex [$gate getITerms] 0]]
-  lappend gated_nets [list [distance $gate_point [lindex $points 0]] $channel $gate $output $gated]
+  lappend gated_nets [list [distance $gate_point [lindex $points 0]] $channel $gate $gate_output $gated]
 }
 
 # Buffer the longest gated nets with their cluster's buf_4
 # The gate's small output stage took 0.83 ns over 244 um at the slow corner
 # in run metal_timing, which left the sticky bit 0.03 ns.
 foreach entry [lsort -integer -decreasing -index 0 $gated_nets] {
-  lassign $entry length channel gate output gated
+  lassign $entry length channel gate gate_output gated
   regexp {^spare_c(\d+)_} [$gate getName] -> cluster
   if {[ord::dbu_to_microns $length] <= $buffer_length
       || ![dict exists $free_spares $cluster,buf4] || [llength [dict get $free_spares $cluster,buf4]] == 0} {
@@ -329,7 +329,7 @@ foreach entry [lsort -integer -decreasing -index 0 $gated_nets] {
   }
   lassign [take_spares buf4 [list [pin_point [lindex [$gate getITerms] 0]]]] buffer
   set driven [odb::dbNet_create $block eco_collision_driven_$channel]
-  move_pin $gate $output $driven
+  move_pin $gate $gate_output $driven
   move_pin $buffer A $driven
   move_pin $buffer X $gated
   note_spare $buffer "collision $channel buffer"
