@@ -43,6 +43,11 @@ speed_first             global      -0.002    (none)    (none)    0         (non
 speed_second            sign-off    -0.044    (none)    (none)    0         (none)  426,789
 signoff_full            sign-off    +0.087    0.00      +0.081    0         0       427,237
 signoff_clean           sign-off    +0.087    0.00      +0.081    0         0       427,237
+metal_deck              own check   (none)    (none)    (none)    (none)    (none)  (none)
+metal_trials            detailed    +0.031    0.00      +0.081    0         0       (none)
+                        route
+metal_eco               sign-off    +0.086    0.00      +0.083    0         0       427,237
+signoff_metal           sign-off    SIGNOFF_METAL_ROW
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -81,3 +86,10 @@ its cell area that of its placed database before the clock tree, the spares
 in and the SRAMs aside. The build folder of ``speed_second`` was lost before
 its TNS, hold slack and DRC count were read. Its cell area is that of its
 final database less the SRAMs.
+
+The runs from ``metal_deck`` on are of release 2.1, the metal-only change
+on release 2.0's final database. ``metal_deck`` ran the stricter antenna
+deck on release 2.0's GDS. The slack and hold of ``metal_trials`` are the
+flow's, one corner a session on the extraction of its last full session,
+which stopped before a GDS. ``metal_eco`` and ``signoff_metal`` have no new
+cell, so their cell area is release 2.0's.

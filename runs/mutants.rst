@@ -86,3 +86,28 @@ for the down(r1, w0) element                          March operation and is res
 (``beat && spi_launch_q`` stuck at 1)                 stage takes the read data at the edge after
                                                       ``spi_done``, before the register loads again
 ====================================================  ==============================================
+
+Release 2.1's bench
+===================
+
+Release 2.1's bench patch (``eco/metal_150/tb.patch``) kills both
+survivors with a scan capture in the ``scan`` run. Sign-off's design check
+rejects a bench that reaches inside the design, a ``bind`` included
+(``bench/inside``), and the mutants run on a flattened netlist, so the test
+works through the scan ports. It loads the BIST controller into the March
+state at element codes 2, 4 and 6 and every channel's read data, sets the
+register block's ``read`` flag, captures one core cycle and unloads. Each
+collar must have taken the expected data of its element, and each
+channel's read data must still hold its loaded word, because its gate is
+closed without a launch::
+
+   PASS  mutants      3 of 3 items passed
+   all pass 100 % (at least 85), 30 of 30 caught
+   control pass 100 % (at least 70), 20 of 20 caught
+
+``element`` bit 1 matters only from a scan-loaded state, and the held-open
+gate only in a test-mode capture, so both are killed only there. The test
+counts flop positions from the RTL's stitching, so a new stitching order
+fails it loudly on the good design, except for the ``read`` flag, whose
+position only the killed mutant confirms. Releases 1.0 to 2.0 keep their
+bench, which is locked, and their two survivors.

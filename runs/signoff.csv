@@ -33,6 +33,23 @@ lough_pmx_150,setup_slack_ns,0.087384
 lough_pmx_150,synth_cells,18203
 lough_pmx_150,timed_endpoints,35919
 lough_pmx_150,wire_length_um,2.13859e+06
+lough_pmx_150_metal,bench_steady_end_ns,492527
+lough_pmx_150_metal,bench_steady_start_ns,465877
+lough_pmx_150_metal,bench_vector_cycles,2
+lough_pmx_150_metal,cell_area_um2,427237
+lough_pmx_150_metal,core_area_um2,1.93943e+06
+lough_pmx_150_metal,die_area_um2,5.4675e+06
+lough_pmx_150_metal,excepted_endpoints,676
+lough_pmx_150_metal,exceptions,21
+lough_pmx_150_metal,hold_slack_ns,0.082903
+lough_pmx_150_metal,max_delays_ns,6.666
+lough_pmx_150_metal,multicycles,3
+lough_pmx_150_metal,period_ns,6.666
+lough_pmx_150_metal,power_mw,66.8273
+lough_pmx_150_metal,setup_slack_ns,0.08638
+lough_pmx_150_metal,synth_cells,18322
+lough_pmx_150_metal,timed_endpoints,35919
+lough_pmx_150_metal,wire_length_um,2.14148e+06
 lough_pmx_channel_mask,bench_steady_end_ns,494958
 lough_pmx_channel_mask,bench_steady_start_ns,465884
 lough_pmx_channel_mask,bench_vector_cycles,2
