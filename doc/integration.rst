@@ -245,7 +245,8 @@ Fast, 1.32 V       0.399 to 0.973      0.362 to 0.853
 The software sees release 1.1's registers, including ``CHANNEL_MASK``, and
 the same ``ID`` of 0x504D5814, so it cannot tell the grades apart by
 ``ID``. The card tells them apart by the part number on the package, and
-the software takes the grade from the card. Every SPI rule holds unchanged
+the software takes the grade from the card. Release 2.1 reads a revision
+of its own (section Changes for the card and its software in release 2.1). Every SPI rule holds unchanged
 at up to 20 MHz. The Lough-PMX interface document gives each time at the
 pins that follows from the core period for both grades (section Speed
 grades).
@@ -263,6 +264,82 @@ clusters. The place is the centre of the cluster's cells on the die, in um.
 The table is written by ``make speed-spares`` from the final database.
 
 .. include:: spares.rst
+
+Changes for the card and its software in release 2.1
+====================================================
+
+Release 2.1 is a metal-only revision of release 2.0. It runs at 150 MHz on
+the same card, with release 2.0's clocks, pinout, supplies and timing, and
+it changes two things that the software sees.
+
+``ID`` reads 0x504D5824. Its revision field (bits [7:4]) reads 2, and
+releases 1.1 and 2.0 read 1, so from release 2.1 on the software can tell
+the 150 MHz grade from release 1.1 by ``ID``. Release 2.0 is still told
+apart by the card.
+
+``STATUS.collision[c]`` is no longer set by a collision in a slot that the
+mask turns off on the edge link. A masked channel belongs to a site that
+is switched off, so its collisions are not reported as errors of the sites
+under test. The bit agrees with what the edge link shows: a collision is
+dropped exactly when nibble c of the output load that carries its slot is
+masked. Clearing a mask bit brings back no dropped collision, bits that are
+set stay set when the mask is written, and writing 1 clears a bit as
+before. The Lough-PMX interface document gives the rule at the pins, with
+the outcome where a mask write or a ``STATUS`` write meets a collision.
+
+Nothing else changes for the software or the card. ``CHANNEL_MASK``, the
+resets, BIST, scan and its chains, the latency of 10 core cycles and the
+throughput are release 2.0's, and so is every scan pattern.
+
+Spare cells used and left
+-------------------------
+
+The change is built from 16 of release 2.0's 528 spare cells, in the three
+clusters beside the register block. Every base layer is release 2.0's, so
+the spare cells stand where release 2.0 placed them, and two design cells
+of the ID read-back whose function the spares replace stay in place with
+their outputs unconnected (``u_core.u_regs.gate$449`` and
+``u_core.u_regs.gate$435``).
+
+=======  ======================================  ================================================
+Cluster  Used (``spare_cNN_`` omitted)           Left for a later change
+=======  ======================================  ================================================
+31       ``inv_0``, ``mux2_0``, ``nor2_0``       1 inv, 2 nand2, 1 nor2, 1 aoi21, 1 oai21, 1 buf4,
+                                                 2 dff
+32       ``aoi21_0``, ``inv_0``, ``inv_1``,      1 nand2, 1 oai21, 1 buf4, 2 dff
+         ``mux2_0``, ``nand2_0``, ``nor2_0``,
+         ``nor2_1``
+33       ``buf4_0``, ``inv_0``, ``inv_1``,       2 nand2, 1 aoi21, 1 oai21, 2 dff
+         ``mux2_0``, ``nor2_0``, ``nor2_1``
+=======  ======================================  ================================================
+
+The other 41 clusters of section Spare clusters are untouched. Use
+``make metal-layout`` and the report ``6_1_eco.rpt`` of release 2.1's flow
+folder for the cell of each function and the length of each new
+connection.
+
+Jumpers
+-------
+
+Release 2.1 repairs the three nets into SRAM inputs that the stricter copy
+of the kit's antenna deck marks on release 2.0 (``A_BIST_ADDR[6]`` of
+channel 6, ``A_BIST_ADDR[5]`` of channel 5 and ``A_DIN[0]`` of channel 4).
+Each now reaches its pin through a via stack from Metal4 or Metal5, a
+jumper, so the metal that the gate inside the SRAM sees before the driver
+joins is a few stubs. No diode was added, because a diode would change the
+base layers. One collision net of the change also has a jumper at its new
+gate.
+
+Changed masks
+-------------
+
+The front-end layers of release 2.1's GDS equal release 2.0's shape for
+shape, fill included, and so do TopVia1, TopMetal1, TopVia2 and TopMetal2
+(``scripts/compare_front_end``, run ``metal_eco``). The masks whose shapes
+differ are Metal1 to Metal5 and Via1 to Via4, with the fill of Metal2 to
+Metal5, which the fill step draws again around the new wires. Only these
+need new masks. The grid's special wires on Metal5, TopMetal1 and TopMetal2
+are release 2.0's in the final DEF.
 
 Test
 ====
@@ -345,6 +422,12 @@ comparison with its netlist. The edge-link table below is release 1.0's.
 Release 1.1's comparison gives each of its arrivals 4 ps to 17 ps later,
 and the change of ``edge_data`` after the ``edge_clk`` rise within 4 ps of
 the table.
+
+Release 2.1's views are written by ``make metal-handoff HANDOFF_RUN=name``
+into ``build/handoff_151`` from its final database and sign-off folder.
+They come from run ``metal_eco``, whose models passed the comparison on all
+165 arcs at each corner. Its pinout, clock trees and edge-link registers
+are release 2.0's, and ``doc/pinout.rst`` is written from its database.
 
 The OpenROAD steps are in ``flow/handoff.tcl``, and their logs are kept in
 ``build/handoff/work/logs``.

@@ -1758,8 +1758,8 @@ implants, contacts and their fill) is release 2.0's. The ECO starts from
 release 2.0's final database and builds the new logic by connecting pins of
 spare cells near the register block. Their inputs are taken off the tie
 nets and their outputs drive the changed loads. A design cell whose
-function is replaced stays in place with its inputs tied and its output
-unused. Timing is closed with spare cells only (a spare ``buf_4`` or
+function is replaced stays in place with its inputs on their nets and its
+output unconnected. Timing is closed with spare cells only (a spare ``buf_4`` or
 inverter pair on a long new net or a hold path). The changed nets are
 routed again, and the grid on Metal5, TopMetal1 and TopMetal2 is kept.
 
@@ -1784,6 +1784,6 @@ again by release 2.0's fill step, and the front-end layers of release 2.1's
 GDS are compared with release 2.0's shape by shape, where any difference
 fails.
 
-The ECO's record gives the spare cells used and the clusters left, the nets
-routed again, the deck's ratios on the repaired SRAM inputs and the slack
-of the changed paths.
+The ECO's record (run ``metal_eco``) gives the spare cells used and the
+clusters left, the nets routed again, the deck's ratios on the repaired
+SRAM inputs and the slack of the changed paths.

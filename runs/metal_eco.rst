@@ -103,7 +103,34 @@ and of clock trunks, as release 2.1's first sessions showed.
 The project's scripts
 =====================
 
-SCRIPTS_RESULT
+Every script passed on release 2.1's final netlist and GDS at 6.666 ns,
+from release 2.1's source copy::
+
+   sim_scan: PASS, sim_capture: PASS, sim_bist: PASS, sim_reset_xcheck: PASS
+   (no delays, and with the slow and fast SDF)
+   check_current_density: worst Metal1 wire 51.3% of the bound; worst pad u_pad_vss_west0, 0.595 of the bound
+   check_floorplan: spare_used lists 16 cells, 16 of them spare cells
+   check_floorplan: 16 listed spare cells connected, 0 still tied with open outputs
+   check_floorplan: tie cells drive 2 to 8 pins, limit 8
+   check_floorplan: 8 passed, 0 failed
+   check_latency: PASS
+   check_antenna_deck: report build/antenna_deck/metal_150/antenna.lyrdb read in full: 31 categories, 1 cells, 0 items
+   check_antenna_deck: PASS: no antenna ratio over its limit in build/metal_150/flow/6_final.gds
+   compare_front_end: layers whose shapes differ: 13
+   compare_front_end: PASS: every front-end layer of build/metal_150/flow/6_final.gds equals build/speed_150/flow/6_final.gds's
+   signoff: signoff/lough_pmx_150_metal.toml: 11 passed, 0 failed
+
+The deck marks no item, where it marked 247.0, 213.6 and 204.7 on release
+2.0, and it reports only items over its limit, so the repaired nets' ratios
+are not read from it. The flow's ratios on the marked layers plus the pins'
+own ratios in the SRAM view give about 59.7, 127.1 and 22.5. The deck took
+10.5 minutes.
+
+The layers that differ from release 2.0's GDS are Metal1 to Metal5 and
+Via1 to Via4, with the fill of Metal2 to Metal5. TopVia1, TopMetal1,
+TopVia2, TopMetal2 and every front-end layer are unchanged, fill included,
+and the SPECIALNETS section of the final DEF, which holds the grid, is byte
+for byte release 2.0's.
 
 Hand-off
 ========

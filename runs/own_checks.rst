@@ -113,6 +113,25 @@ Flow gate, edge-link test clock tap in   the same copy accepting every ungated n
                                          of run ``signoff_full`` with the ``CLK`` pin of      on net u_core.sram_address\\[0\\], which
                                          ``spare_c00_dff_0`` moved to the net of              no clock tree of the design's flip-flops
                                          ``u_core.u_regs.address[0]/Q``                       reaches through buffers"
+``scripts/check_floorplan.py``           release 2.0's final database with one spare buffer   exit 1, "output spare_c10_buf4_0/X drives
+                                         driving a design load and its input off its tie net  net probe_buffered" and "input ... is not
+                                         (``tests/cases/used_spare_probe.tcl``), checked      a tie cell of cluster 10", "7 passed, 1
+                                         with release 2.1's settings, which do not list it    failed"; listed, "8 passed, 0 failed"
+``scripts/check_floorplan.py``           a design tie net given 9 loads and a spare flip-     exit 1, "drives 9 pins, more than 8" and
+                                         flop spliced into a scan chain, release 2.1's        "spare flip-flop spare_c10_dff_0 feeds
+                                         settings                                             ... on a scan chain"
+``scripts/check_release_hashes``         release 2.0's final DEF with its ``DESIGN`` line     exit 1, "DIFFERS" and "1 of 2 files missing
+``--release 2.0``                        altered                                              or different from release 2.0"
+``scripts/check_antenna_deck``           release 2.0's GDS of run ``signoff_clean``           exit 1, "28 marked items over their limit
+                                                                                              on 3 nets" (run ``metal_deck``)
+``scripts/check_antenna_deck``           small GDS files with a wrong top cell, a 1 s time    exit 1 on each
+                                         limit, a truncated report and an unknown value kind
+``scripts/compare_front_end``            a copy of release 2.0's GDS with one                 exit 1, Activ, GatPoly, Cont, pSD and
+                                         ``sg13g2_nand2_1`` moved 2.4 um                      NWell differ; a rewritten copy passes
+                                         (``tests/cases/move_cell.py``)                       with 0 layers differing
+``scripts/compare_front_end``            small GDS files with a layer of the kit that the     exit 1 on each
+                                         script does not classify, a layer unknown to the
+                                         kit, and an nSD shape in one file only
 =======================================  ===================================================  ==========================================
 
 The rows of the spare cells ran on a copy of release 1.0's placed database of
