@@ -96,6 +96,19 @@ Mutants                          96.7%, 95%       100%, 100%
 Line coverage                    98.8%            98.8%
 ===============================  ===============  ===============
 
+The worst path of each mode, from sign-off's reports, is release 2.0's:
+
+=====  =====  ======  =========  ====================================================================
+Mode   Check  Corner  Slack      Path
+=====  =====  ======  =========  ====================================================================
+func   setup  slow    +0.086 ns  ``u_core.u_mbist.element[0]`` to channel 1's ``u_collar.bist_addr[5]``
+func   hold   fast    +0.083 ns  ``u_core.u_regs.word[5]`` to channel 3's SRAM
+shift  setup  slow    +6.845 ns  ``clk`` to ``edge_clk``
+shift  hold   fast    +0.083 ns  ``u_core.u_regs.word[5]`` to channel 3's SRAM
+bist   setup  slow    +0.086 ns  ``u_core.u_mbist.element[0]`` to channel 1's ``u_collar.bist_addr[5]``
+bist   hold   fast    +0.083 ns  ``u_core.u_regs.word[5]`` to channel 3's SRAM
+=====  =====  ======  =========  ====================================================================
+
 Sign-off counts 195 nets routed again, against the 48 that the ECO took
 off and routed: the detailed router also moved wires of neighbouring nets
 and of clock trunks, as release 2.1's first sessions showed.
@@ -143,3 +156,13 @@ arcs at each corner::
 
 The pinout that it wrote equals release 2.0's, line for line, but for the
 run's name.
+
+Release run
+===========
+
+``signoff run signoff/lough_pmx_150_metal.toml --release`` in its own
+``--out`` on this run's database, after its figures were recorded in
+``runs/signoff.csv``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lough_pmx_150_metal: 31 passed; not applicable: rebuilt, levels, faults

@@ -20,7 +20,7 @@ The picture is release 2.1's final database of run `metal_eco` (SRAMs green, sta
 | 1.0.1 | 04678ad | `route_rebuild` | SIGNOFF PASS, and PASS with `--release` (30 checks); database identical to 1.0 |
 | 1.1 | 87197bf | `eco_mask` | SIGNOFF PASS, and PASS with `--release` (31 checks) |
 | 2.0 | f1933d9 | `signoff_full`, `signoff_clean` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
-| 2.1 | RELEASE_COMMIT | `metal_eco`, `signoff_metal` | RELEASE_VERDICT |
+| 2.1 | 29b2b23 | `metal_eco`, `signoff_metal` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 
 Release 1.0 is the chip as frozen. Its RTL is locked, and `make gds` and `make signoff` still build and sign it off. Release 1.0.1 changes only the hand-off and the records: the timing models give `edge_clk` from `clk`, `make handoff` compares every arc of the models with the netlist's timing (`scripts/compare_models`), and the integration notes give `edge_data` from the netlist, because the timing-model writer gives it no arc. Run `route_rebuild` built release 1.0 once from an empty folder with `make signoff THREADS=8`, and its final DEF and netlist are byte for byte those of `route_eco_upsize`, so every figure of the release 1.0 column below holds for it too (`runs/route_rebuild.rst`). Release 1.1 is the channel-mask ECO of `eco/channel_mask/`, signed off with `signoff/lough_pmx_channel_mask.toml` (`runs/eco_mask.rst`).
 
