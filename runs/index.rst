@@ -47,7 +47,7 @@ metal_deck              own check   (none)    (none)    (none)    (none)    (non
 metal_trials            detailed    +0.031    0.00      +0.081    0         0       (none)
                         route
 metal_eco               sign-off    +0.086    0.00      +0.083    0         0       427,237
-signoff_metal           sign-off    SIGNOFF_METAL_ROW
+signoff_metal           sign-off    +0.086    0.00      +0.083    0         0       427,237
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,

@@ -28,15 +28,15 @@ The tags `v1.0`, `v1.0.1`, `v1.1`, `v2.0` and `v2.1` do not travel with the bran
 
 Release 1.1 is signed off. Run `eco_mask` continued the folder of `route_rebuild` with one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at release 1.1's commit: no release 1.0 stage ran again, release 1.0 passed its sign-off and scripts again ("9 passed, 0 failed"), and release 1.1 was built on release 1.0's final database and ended SIGNOFF PASS with 30 checks and "9 passed, 0 failed". Its release run, `signoff run signoff/lough_pmx_channel_mask.toml --release` in its own `--out`, ends SIGNOFF PASS with 31 checks, `record` included. `signoff/pending` is empty. Sign-off's notes on both releases: the kit's extra DRC rules are not run for a release of over 10,000 cells, and the antenna check cannot judge the inputs of the output pads and bond pads, whose LEF gives no gate area. The hand-off views of each release were written by `make handoff` from its own final database (`HANDOFF_RUN=route_rebuild` and `eco_mask`), `scripts/compare_models` passed on both, and none of them is committed. Release 1.1's pinout equals release 1.0's.
 
-Release 2.0 is signed off with `signoff/lough_pmx_150.toml`, which takes the specification's limits at a core period of 6.666 ns and starts its `frozen` comparison from release 1.0's final database. Run `signoff_full` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder at commit 1d55017. Release 1.0's final DEF and netlist equalled the recorded hashes, and releases 1.0, 1.1 and 2.0 each ended SIGNOFF PASS (29, 30 and 30 checks). The project's scripts passed on releases 1.0 and 1.1, and on release 2.0 the floorplan check failed 39 spare flip-flops that the tree builder had put on clock leaves of their own. The check's rule was wrong, and commit f1933d9 fixed it (`runs/signoff_full.rst`). Run `signoff_clean` repeated the whole `make signoff` from an empty folder at that commit: release 1.0's hashes matched again, release 2.0's final DEF and netlist equalled those of `signoff_full` byte for byte, and all three releases ended SIGNOFF PASS with their scripts passing, "9 passed, 0 failed" each (`runs/signoff_clean.rst`). `signoff/pending` is empty. Release 2.0's release run, `signoff run signoff/lough_pmx_150.toml --release` in its own `--out` on the database of `signoff_full`, ends SIGNOFF PASS with 31 checks, `record` included. Sign-off's notes are release 1.0's. `make handoff HANDOFF_RUN=signoff_full`, with the settings and folders that `make speed-handoff` gives it, wrote release 2.0's hand-off views from the final database of `signoff_full`, `scripts/compare_models` passed on all 165 arcs at each corner, and release 2.0's pinout equals release 1.0's. The timing models of every release are now written without the board's driving cell, as the integration notes describe, and those of releases 1.0 and 1.1 were written again from the final databases of `signoff_full` and passed the same comparison. One weakness stays open in every release: the stricter copy of the kit's antenna deck that `signoff help closing` gives marks three nets into SRAM inputs in release 1.0 (ratios 240, 238 and 202) and three in release 2.0 (247, 214 and 205), against the limit of 200 and the 220 that the help lets stand. Sign-off's `antenna` check, which reads no gate area inside the SRAMs, passes them, and they are not repaired (`runs/signoff_full.rst`).
+Release 2.0 is signed off with `signoff/lough_pmx_150.toml`, which takes the specification's limits at a core period of 6.666 ns and starts its `frozen` comparison from release 1.0's final database. Run `signoff_full` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder at commit 1d55017. Release 1.0's final DEF and netlist equalled the recorded hashes, and releases 1.0, 1.1 and 2.0 each ended SIGNOFF PASS (29, 30 and 30 checks). The project's scripts passed on releases 1.0 and 1.1, and on release 2.0 the floorplan check failed 39 spare flip-flops that the tree builder had put on clock leaves of their own. The check's rule was wrong, and commit f1933d9 fixed it (`runs/signoff_full.rst`). Run `signoff_clean` repeated the whole `make signoff` from an empty folder at that commit: release 1.0's hashes matched again, release 2.0's final DEF and netlist equalled those of `signoff_full` byte for byte, and all three releases ended SIGNOFF PASS with their scripts passing, "9 passed, 0 failed" each (`runs/signoff_clean.rst`). `signoff/pending` is empty. Release 2.0's release run, `signoff run signoff/lough_pmx_150.toml --release` in its own `--out` on the database of `signoff_full`, ends SIGNOFF PASS with 31 checks, `record` included. Sign-off's notes are release 1.0's. `make handoff HANDOFF_RUN=signoff_full`, with the settings and folders that `make speed-handoff` gives it, wrote release 2.0's hand-off views from the final database of `signoff_full`, `scripts/compare_models` passed on all 165 arcs at each corner, and release 2.0's pinout equals release 1.0's. The timing models of every release are now written without the board's driving cell, as the integration notes describe, and those of releases 1.0 and 1.1 were written again from the final databases of `signoff_full` and passed the same comparison. One weakness stays open in every release: the stricter copy of the kit's antenna deck that `signoff help closing` gives marks three nets into SRAM inputs in release 1.0 (ratios 240, 238 and 202) and three in release 2.0 (247, 214 and 205), against the limit of 200 and the 220 that the help lets stand. Sign-off's `antenna` check, which reads no gate area inside the SRAMs, passes them, and they are not repaired in releases 1.0 to 2.0 (`runs/signoff_full.rst`). Release 2.1 repairs release 2.0's three.
 
-Release 2.1 is the metal-only ECO of `eco/metal_150/` on release 2.0's final database, signed off with `signoff/lough_pmx_150_metal.toml`. That configuration takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.1's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order, outline, clock tree and base layers, with TopMetal1 and TopMetal2 held; its goals are no cell added, moved, removed or resized. Run `metal_eco` built release 2.1 on release 2.0's final database of `signoff_clean` with `make metal-gds` and signed it off with `make metal-steps SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter deck and the front-end comparison included (`runs/metal_eco.rst`). RELEASE_RUN_PARAGRAPH
+Release 2.1 is the metal-only ECO of `eco/metal_150/` on release 2.0's final database, signed off with `signoff/lough_pmx_150_metal.toml`. That configuration takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.1's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order, outline, clock tree and base layers, with TopMetal1 and TopMetal2 held; its goals are no cell added, moved, removed or resized. Run `metal_eco` built release 2.1 on release 2.0's final database of `signoff_clean` with `make metal-gds` and signed it off with `make metal-steps SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter deck and the front-end comparison included (`runs/metal_eco.rst`). Run `signoff_metal` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder for all four releases: releases 1.0 and 2.0 equalled their recorded hashes, release 2.1's final DEF and netlist equalled those of `metal_eco` byte for byte, and every release ended SIGNOFF PASS with its scripts passing, in 152 minutes (`runs/signoff_metal.rst`). `signoff/pending` is empty. Release 2.1's release run, `signoff run signoff/lough_pmx_150_metal.toml --release` in its own `--out` on the database of `metal_eco`, ends SIGNOFF PASS with 31 checks, `record` included. `make metal-handoff HANDOFF_RUN=metal_eco` wrote release 2.1's hand-off views, `scripts/compare_models` passed on all 165 arcs at each corner, and its pinout equals release 1.0's.
 
 The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on release 2.1's. `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill. On releases 1.0 and 2.0 the deck's figures stay a listed weakness with their run.
 
 ## Targets and results
 
-The release 1.0 column is run `route_eco_upsize` (and `route_rebuild`, which gave the same figures). The release 1.1 column is run `eco_mask`. The release 2.0 column is run `signoff_full` (and `signoff_clean`, which gave the same figures), and its limits are those of release 1.0 at a core period of 6.666 ns. The release 2.1 column is run `metal_eco`, with release 2.0's limits; the slack of its new paths is the flow's, one corner a session on the ECO's extraction read with sign-off's capacitance scale. A row that names another run says so.
+The release 1.0 column is run `route_eco_upsize` (and `route_rebuild`, which gave the same figures). The release 1.1 column is run `eco_mask`. The release 2.0 column is run `signoff_full` (and `signoff_clean`, which gave the same figures), and its limits are those of release 1.0 at a core period of 6.666 ns. The release 2.1 column is run `metal_eco` (and `signoff_metal`, which gave the same figures), with release 2.0's limits; the slack of its new paths is the flow's, one corner a session on the ECO's extraction read with sign-off's capacitance scale. A row that names another run says so.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
 |---|---|---|---|---| --- |
@@ -101,7 +101,7 @@ which runs the model's cases, the latency check, `signoff run --only lock,design
 
 `make signoff` builds and signs off all four releases. Release 1.0 and release 2.0 build side by side, release 1.0 at 8 threads and release 2.0 at `SPEED_THREADS` (7 unless given), which fills 15 cores. Release 1.0's final DEF and netlist are first compared with the hashes of run `route_eco_upsize` in `signoff/release_1.0.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the full hashes of run `signoff_clean` in `signoff/release_2.0.sha256`. Release 2.1 starts once release 2.0's final database exists and builds at `METAL_THREADS` (7 unless given) beside release 1.1. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_metal`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Release 2.1 adds the stricter antenna deck on its GDS and the front-end layer comparison with release 2.0's GDS. Release 1.1's and 2.0's simulations and latency check run in their own copies of the sources, because they read release 1.1's chain table and harnesses there, and release 2.0's run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_metal` run one release.
 
-Build times were measured on this project's 15-core machine with other jobs running beside them. Run `signoff_full`, one `make signoff` from an empty folder, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
+Build times were measured on this project's 15-core machine with other jobs running beside them. Run `signoff_metal`, one `make signoff` from an empty folder for all four releases, took 152 minutes: the GDS of releases 1.0, 2.0, 2.1 and 1.1 was written at 91, 102, 113 and 131 minutes, their sign-offs ended at 105, 118, 129 and 144 minutes, and release 1.1's scripts ended the run. Run `signoff_full`, the same for three releases, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
 
 Release 1.0's flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes in a func and a shift session, then antenna repair on new global routes, a new detailed route, and upsizing of the drivers that its extraction shows overloaded) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-capture`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff` and compares the timing models with the netlist, as the integration notes describe. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count and is part of each stage's inputs.
 
