@@ -1,4 +1,4 @@
-# Layout picture with added or named cells marked
+# Layout picture with added or named cells and named nets marked
 
 import fnmatch
 import os
@@ -9,6 +9,7 @@ import pya
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 width = int(globals().get("width", "600"))
 marker_um = float(globals().get("marker_um", "24"))
+wire_um = float(globals().get("wire_um", "6"))
 
 
 # Read the placed instances of a DEF as name, master and position in DBU
@@ -32,9 +33,54 @@ def components(path):
     return placed
 
 
-# Find the cells that the ECO added, fillers aside, or those that mark names
+# Read the regular wiring of the named nets as rectangles in DBU
+def net_wires(path, names, widths):
+    boxes = []
+    inside = False
+    current = None
+    layer = None
+    point = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"^\s*-\s+(\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "")
+                layer = None
+                continue
+            if current not in names:
+                continue
+            match = re.search(r"(?:ROUTED|NEW)\s+(\S+)", line)
+            if match:
+                layer = match.group(1)
+                point = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line):
+                x = point[0] if x == "*" else int(x)
+                y = point[1] if y == "*" else int(y)
+                if point is not None:
+                    half = widths.get(layer, 200)
+                    boxes.append(pya.Box(min(point[0], x) - half, min(point[1], y) - half,
+                                         max(point[0], x) + half, max(point[1], y) + half))
+                point = (x, y)
+    return boxes
+
+
+# Find the cells that the ECO added, fillers aside, or those that mark or
+# cells name
 final = components(def_file)
-if "mark" in globals():
+if "cells" in globals():
+    missing = [name for name in cells.split() if name not in final]
+    if missing:
+        raise SystemExit(f"picture: cells not in {def_file}: {' '.join(missing)}")
+    added = {name: place for name, place in final.items() if name in cells.split()}
+    print(f"picture: {len(added)} named cells")
+elif "mark" in globals():
     added = {name: place for name, place in final.items() if fnmatch.fnmatchcase(name, mark)}
     print(f"picture: {len(added)} cells named {mark}")
 else:
@@ -71,6 +117,18 @@ half = int(marker_um / 2 / layout.dbu)
 for master, x, y in added.values():
     top.shapes(marker_layer).insert(pya.Box(x - half, y - half, x + half, y + half))
 
+# Draw the wires of the nets that nets names, wide, on a layer of their own
+wire_layer = layout.layer(pya.LayerInfo(1001, 0, "nets"))
+if "nets" in globals():
+    jumpered = set(nets.split())
+    wires = net_wires(def_file, jumpered, {})
+    if jumpered and not wires:
+        raise SystemExit("picture: no wires read for the named nets")
+    wire_half = int(wire_um / 2 / layout.dbu)
+    for box in wires:
+        top.shapes(wire_layer).insert(box.enlarged(wire_half, wire_half))
+    print(f"picture: {len(wires)} wire segments of {len(jumpered)} nets drawn")
+
 # Draw it in the kit's colours on white, with the markers in red
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -92,6 +150,13 @@ marker.frame_color = 0xff0000
 marker.dither_pattern = 0
 marker.width = 2
 view.insert_layer(view.end_layers(), marker)
+wires_shown = pya.LayerPropertiesNode()
+wires_shown.source = "1001/0@1"
+wires_shown.fill_color = 0x0050ff
+wires_shown.frame_color = 0x0050ff
+wires_shown.dither_pattern = 0
+wires_shown.width = 1
+view.insert_layer(view.end_layers(), wires_shown)
 view.max_hier()
 view.zoom_fit()
 box = top.dbbox()

@@ -152,8 +152,8 @@ test-metal: metal-sources
 .PHONY: metal-picture
 metal-picture: $(METAL_FLOW)/reports/6_final_metal.png
 
-$(METAL_FLOW)/reports/6_final_metal.png: $(METAL_FLOW)/6_final.odb $(METAL_DIR)/picture.py $(METAL_SETTINGS)
+$(METAL_FLOW)/reports/6_final_metal.png: $(METAL_FLOW)/6_final.odb $(ECO_DIR)/picture.py $(METAL_SETTINGS)
 	cells="$$(echo 'source $(METAL_SETTINGS); puts [join $$spare_used]' | tclsh)"; \
 	nets="$$(echo 'source $(METAL_SETTINGS); puts [join $$sram_antenna_nets]' | tclsh)"; \
-	klayout -zz -r $(METAL_DIR)/picture.py -rd def_file=$(METAL_FLOW)/6_final.def \
+	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(METAL_FLOW)/6_final.def \
 	  -rd "cells=$$cells" -rd "nets=$$nets" -rd marker_um=16 -rd png_file=$@

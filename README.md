@@ -124,6 +124,6 @@ Release 2.1 is built under `build/metal_150`. `make metal-sources` copies releas
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `eco/channel_mask/` | release 1.1: RTL, bench, model, scenario and specification patches, the ECO script, its make rules and picture |
 | `flow/speed_150/` | release 2.0: its settings, its design description for sign-off, the driver and spare steps and its make rules |
-| `eco/metal_150/` | release 2.1: RTL, bench, model and scenario patches, its settings and design description, the ECO script, its make rules and picture |
+| `eco/metal_150/` | release 2.1: RTL, bench, model and scenario patches, its settings and design description, the ECO script, the SRAM antenna report and its make rules |
 | `doc/` | specification, interface, integration notes, pinout, spare table, power integrity and the design review |
 | `runs/` | run table and records |
