@@ -132,6 +132,12 @@ Flow gate, edge-link test clock tap in   the same copy accepting every ungated n
 ``scripts/compare_front_end``            small GDS files with a layer of the kit that the     exit 1 on each
                                          script does not classify, a layer unknown to the
                                          kit, and an nSD shape in one file only
+``scripts/check_bist_en_bound``         release 2.2's synthesized netlist with the           exit 1, "no mode times bist_en into its
+                                         constraints of releases 1.0 to 2.1                   synchronizer"
+``scripts/check_bist_en_bound``         a copy of release 2.2's constraints with the bound   exit 1, "the bound is 8.000 ns, over the
+                                         at 8 ns                                              core period of 6.666 ns"
+``scripts/check_bist_en_bound``         a missing SDC folder, and a netlist cut after 300    exit 1 on each
+                                         characters
 =======================================  ===================================================  ==========================================
 
 The rows of the spare cells ran on a copy of release 1.0's placed database of
