@@ -39,7 +39,7 @@ KIT_VIEWS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
   $(FLOW_DIR)/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/setRC.tcl
 STAGE_COMMON := flow/settings.tcl flow/common.tcl $(RELEASE_SETTINGS) $(KIT_VIEWS)
-CONSTRAINTS := $(sort $(SDC) $(wildcard constraints/*.sdc))
+CONSTRAINTS := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(wildcard constraints/*.sdc))
 
 # Copy the SRAM's slow view with a usable output load limit
 # The kit gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -118,7 +118,7 @@ check-floorplan: $(CHECK_ODB)
 
 # Checks that continuous integration runs
 .PHONY: test test-model test-latency test-signoff test-flow test-eco
-TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150 test-metal
+TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150 test-rev3
 
 test:
 	@passed=0; failed=0; \
@@ -418,11 +418,11 @@ RELEASE_THREADS := 8
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-releases THREADS=$(RELEASE_THREADS) || status=1; \
-	echo "signoff: releases 1.0, 1.1, 2.0 and 2.1 in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 2.0 and 2.2 in $$(( ($$(date +%s) - start) / 60 )) min"; \
 	exit $$status
 
 .PHONY: signoff-releases signoff-1.x
-signoff-releases: signoff-1.x signoff-lough_pmx_150 signoff-lough_pmx_150_metal
+signoff-releases: signoff-1.x signoff-lough_pmx_150 signoff-lough_pmx_150_rev3
 
 signoff-1.x: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
@@ -470,12 +470,14 @@ signoff-steps:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?=
 HANDOFF_MODES := func shift bist
+# The constraints of every mode lie beside the functional SDC
+CONSTRAINTS_DIR := $(patsubst %/,%,$(dir $(SDC)))
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEWS := $(foreach view,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
   $(HANDOFF_DIR)/work/views/RM_IHPSG13_1P_256x48_c2_bm_bist_$(view).lib)
 HANDOFF_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(mode).sdc)
 HANDOFF_FILES := gds/lough_pmx.gds netlist/lough_pmx.v netlist/lough_pmx_pg.v lef/lough_pmx.lef \
   $(foreach mode,$(HANDOFF_MODES),sdc/lough_pmx_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),spef/lough_pmx_$(corner).spef lib/lough_pmx_$(corner).lib) \
@@ -517,7 +519,7 @@ handoff: $(HANDOFF_VIEWS)
 
 	@for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(call HANDOFF_SESSION,sdc_$$mode); \
-	  python3 scripts/annotate_sdc.py --mode $$mode --constraints constraints/$$mode.sdc \
+	  python3 scripts/annotate_sdc.py --mode $$mode --constraints $(CONSTRAINTS_DIR)/$$mode.sdc \
 	    --written $(HANDOFF_DIR)/work/sdc/$$mode.sdc --run $(HANDOFF_RUN) \
 	    --output $(HANDOFF_DIR)/sdc/lough_pmx_$$mode.sdc; \
 	  HANDOFF_STEP=check_sdc HANDOFF_MODE=$$mode $(call HANDOFF_SESSION,check_sdc_$$mode); \
@@ -551,5 +553,5 @@ include eco/channel_mask/rules.mk
 # Release 2.0, the 150 MHz grade, built from release 1.1's sources
 include flow/speed_150/rules.mk
 
-# Release 2.1, a metal-only revision of release 2.0 through its spare cells
-include eco/metal_150/rules.mk
+# Release 2.2, the 150 MHz grade laid out again with its RTL mended
+include eco/rev3_150/rules.mk

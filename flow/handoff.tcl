@@ -7,6 +7,9 @@ set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $handoff_dir/work
 
+# Read the constraints of the release from the folder of its functional SDC
+set constraints_dir [file dirname $sdc]
+
 read_db $flow_dir/6_final.odb
 
 # Write a file under a temporary name and move it into place
@@ -122,7 +125,7 @@ switch -- $step {
     read_corner slow_1p08V_125C
 
     # Read the constraints as sign-off does, on the built clock tree
-    set sdc constraints/$mode.sdc
+    set sdc $constraints_dir/$mode.sdc
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
@@ -139,13 +142,13 @@ switch -- $step {
     read_constraints
     write_endpoints $work_dir/sdc/${mode}_handoff.end
 
-    # Compare the slack of every endpoint with that of constraints/$mode.sdc
+    # Compare the slack of every endpoint with that of the mode's own SDC
     # Two sessions have differed in the last digit of one slack (0.1 ps in
     # mode shift), so each endpoint may differ by up to 1 ps.
     set expected [read_endpoints $work_dir/sdc/${mode}_constraints.end]
     set found [read_endpoints $work_dir/sdc/${mode}_handoff.end]
     if {[dict size $expected] == 0} {
-      utl::error FLW 83 "The endpoint report of constraints/$mode.sdc lists no endpoint"
+      utl::error FLW 83 "The endpoint report of $constraints_dir/$mode.sdc lists no endpoint"
     }
     set differences {}
     dict for {endpoint slack} $expected {
@@ -161,9 +164,9 @@ switch -- $step {
       }
     }
     if {[llength $differences] > 0} {
-      utl::error FLW 84 "$sdc times [llength $differences] endpoints unlike constraints/$mode.sdc:\n  [join [lrange $differences 0 9] "\n  "]"
+      utl::error FLW 84 "$sdc times [llength $differences] endpoints unlike $constraints_dir/$mode.sdc:\n  [join [lrange $differences 0 9] "\n  "]"
     }
-    puts "handoff: $sdc gives the slack of constraints/$mode.sdc at all [dict size $expected] endpoints"
+    puts "handoff: $sdc gives the slack of $constraints_dir/$mode.sdc at all [dict size $expected] endpoints"
   }
   model {
     set corner $::env(HANDOFF_CORNER)
@@ -173,13 +176,13 @@ switch -- $step {
     # Copy the constraints without the board driver
     # OpenSTA keeps a driving cell once it is set, and a later
     # set_input_transition or set_drive changes no delay, so the model reads
-    # a copy of constraints/ without its set_driving_cell lines. Its arcs then
+    # a copy of the constraints without their set_driving_cell lines. Its arcs then
     # start from an ideal edge on each input pin. The shipped SDC keeps the
     # driver, because it is the card's.
     set model_sdc_dir $work_dir/model_sdc
     file mkdir $model_sdc_dir
     set removed {}
-    foreach path [lsort [glob constraints/*.sdc]] {
+    foreach path [lsort [glob $constraints_dir/*.sdc]] {
       set file [open $path]
       set lines [split [read -nonewline $file] \n]
       close $file
@@ -201,7 +204,7 @@ switch -- $step {
       close $file
     }
     if {[llength $removed] == 0} {
-      utl::error FLW 108 "constraints/ holds no set_driving_cell line, so the board driver cannot be taken out of the model"
+      utl::error FLW 108 "$constraints_dir holds no set_driving_cell line, so the board driver cannot be taken out of the model"
     }
     puts "handoff: board driver taken out at [join $removed {, }]"
 

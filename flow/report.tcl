@@ -14,7 +14,7 @@ read_db $flow_dir/$stage.odb
 # up to its divider at the fast corner too, which shows hold misses on
 # clk_half and edge_clk that do not exist.
 read_one_corner $corner
-set sdc constraints/$mode.sdc
+set sdc [file join [file dirname $::env(SDC)] $mode.sdc]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

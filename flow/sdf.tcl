@@ -30,7 +30,6 @@ foreach lib $libs {
 }
 
 # Time with the functional constraints and propagated clocks
-set sdc constraints/func.sdc
 read_constraints
 set_propagated_clock [all_clocks]
 

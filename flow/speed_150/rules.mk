@@ -91,14 +91,18 @@ speed-steps:
 speed-handoff:
 	$(SPEED_MAKE) handoff HANDOFF_DIR=build/handoff_150 SIGNOFF_DIR=$(SPEED_SIGNOFF_DIR)
 
-# Sources, bench, placement and floorplan rules of release 2.0 in CI
+# Sources, bench, placement and floorplan rules of a 150 MHz release in CI
+# The arguments are the sign-off configuration, the release's make session,
+# its flow folder and the prefix of its sign-off folders.
+define placed_release_checks
+	signoff run $(1) --only lock,design,bench --out build/signoff/$(4)_sources -j $(THREADS)
+	$(2) $(3)/3_2_place.odb
+	signoff run $(1) --early $(3)/3_2_place.odb --out build/signoff/$(4)_early -j $(THREADS)
+	$(2) check-floorplan CHECK_ODB=$(3)/3_2_place.odb
+endef
+
 test-150: speed-sources speed-synth
-	signoff run signoff/lough_pmx_150.toml --only lock,design,bench \
-	  --out build/signoff/speed_sources -j $(THREADS)
-	$(SPEED_MAKE) $(SPEED_FLOW)/3_2_place.odb
-	signoff run signoff/lough_pmx_150.toml --early $(SPEED_FLOW)/3_2_place.odb \
-	  --out build/signoff/speed_early -j $(THREADS)
-	$(SPEED_MAKE) check-floorplan CHECK_ODB=$(SPEED_FLOW)/3_2_place.odb
+	$(call placed_release_checks,signoff/lough_pmx_150.toml,$(SPEED_MAKE),$(SPEED_FLOW),speed)
 
 # Picture of release 2.0 with the spare cells marked
 .PHONY: speed-picture
