@@ -341,6 +341,45 @@ Metal5, which the fill step draws again around the new wires. Only these
 need new masks. The grid's special wires on Metal5, TopMetal1 and TopMetal2
 are release 2.0's in the final DEF.
 
+Changes for the card and its software in release 2.2
+====================================================
+
+Release 2.2 is the 150 MHz grade laid out again from synthesis. It runs on
+the same card with release 2.1's clocks, pinout, supplies, registers and
+function, and mends three faults that releases 1.0 to 2.1 carry. The
+software sees these changes.
+
+* ``ID`` reads 0x504D5834, revision 3, so the software can tell release
+  2.2 from release 2.1.
+* A ``FRAME_LENGTH`` write in traffic is checked from the last frame beat.
+  A length that matches the frames no longer reports a frame error. On
+  releases 1.0 to 2.1, change the length only while
+  ``CONTROL.link_reset`` is held.
+* An ``rst_n`` pulse in traffic keeps every SRAM word that is not being
+  written. On releases 1.0 to 2.1 a reset within about 1 ns after a ``clk``
+  edge at which an SRAM is accessed can change a word of the timing sets,
+  and no status bit shows it, so reload or read back the timing sets after
+  such a reset.
+
+A datapath reset or BIST entry that takes effect at a ``clk_half`` edge
+lets that edge's load go out with its vector, one load later than a
+simulation without delays of releases 1.0 to 2.1 shows. The chips of every
+release behave alike there, so only a testbench of the older RTL or
+netlists differs. The bound of one core period on ``bist_en``, on which the
+50 ns rule of section Test rests, is timed at sign-off from release 2.2 on.
+
+Release 2.2's scan chain 1 is two flip-flops longer than release 2.1's and
+chain 7 one (the specification, section Release 2.2), so scan patterns of
+release 2.1 do not apply. Its spare clusters stand where release 2.2's own
+placement put them, and the table below lists them. It is written by
+``make rev3-spares`` from release 2.2's final database.
+
+.. include:: spares_152.rst
+
+Release 2.2's views are written by ``make rev3-handoff HANDOFF_RUN=name``
+into ``build/handoff_152`` from its final database and sign-off folder,
+with the constraints of release 2.2.
+
 Test
 ====
 
@@ -350,7 +389,8 @@ on ``pat_data[15:0]`` and leave on ``edge_data[15:0]``, at up to 25 MHz.
 
 For memory BIST, keep the functional clocks running and raise ``bist_en``.
 ``bist_done`` rises when the run ends, and ``bist_fail`` then tells whether
-any SRAM failed. Both hold until the next run or reset. After BIST you must
+any SRAM failed. If ``bist_en`` is still high as ``rst_n`` rises, a new run
+starts once the chip sees it high after the release. Both hold until the next run or reset. After BIST you must
 reload the timing sets, because the run leaves every SRAM word at zero. Keep
 the request edge of the first SRAM access over SPI as far after the fall of
 ``bist_en`` as the specification requires in section Memory BIST, because

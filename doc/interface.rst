@@ -62,7 +62,8 @@ budgets are output delays, both against the named clock at its pin.
      - In
      - ``sg13g2_IOPadIn``
      - Clock
-     - 50 ns period at least, runs only in a frame
+     - 50 ns period at least, high and low for at least 20 ns each, runs
+       only in a frame
    * - ``spi_cs_n``
      - North
      - In
@@ -153,6 +154,8 @@ at the pins follows from the core period, this document gives it at
 
 Releases 1.1 and 2.0 read the same ``ID``, so it does not tell those two
 apart. The card tells them apart by the part number on the package.
+Releases 2.1 and 2.2 run at 150 MHz too, and their ``ID`` tells them from
+every other release.
 
 Release 2.1
 ===========
@@ -163,6 +166,36 @@ are its registers, with two changes. ``ID`` reads revision 2 (section ID),
 and a strobe collision in a slot that leaves the chip masked does not set
 ``STATUS.collision`` (section STATUS). Every other rule of this document
 holds for release 2.1 as it does for release 2.0.
+
+Release 2.2
+===========
+
+Release 2.2 has release 2.1's ports, pad cells, pinout, clocks, port budgets,
+access timing and registers, and its ``ID`` reads revision 3. It mends three
+faults that releases 1.0 to 2.1 carry, and this document gives release
+2.2's outcome in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Releases 1.0 to 2.1
+   * - ``datapath_reset`` or BIST entry taking effect at a ``clk_half``
+       edge, or released there (section Soft resets)
+     - The chip behaves as this document says, but a simulation without
+       delays of their RTL or netlists sends 0 at that edge's load, or ends
+       the zeros at it.
+   * - ``FRAME_LENGTH`` written in traffic (section Register writes in
+       traffic)
+     - The check counts beats from alignment modulo the length in force. A
+       new length that matches the frames can report a frame error, and
+       does so after ``FRAME_LENGTH`` = 0 unless the write takes effect
+       within the first L beats after alignment.
+   * - ``rst_n`` falling in traffic or during an SPI SRAM write (section
+       Reset during an SPI transfer)
+     - A fall within about 1 ns after a ``clk`` edge at which an SRAM is
+       accessed can change a word that is not being written.
 
 Registers
 =========
@@ -224,10 +257,14 @@ Bits     Field         Value
      - 150 MHz
      - 0x504D5824
      - 2
+   * - 2.2
+     - 150 MHz
+     - 0x504D5834
+     - 3
 
 Read ``ID`` to tell release 1.0 from the later releases before you use
 ``CHANNEL_MASK``. Release 2.0 reads as release 1.1 (section Speed grades).
-Revision 2 is read only on the 150 MHz grade, from release 2.1 on.
+Revisions 2 and 3 are read only on the 150 MHz grade.
 
 CONTROL
 -------
@@ -283,15 +320,15 @@ Bits   Field                Kind    Set when
 [3]    ``bist_done``        Live    Copy of the ``bist_done`` pin
 [4]    ``bist_fail``        Live    Copy of the ``bist_fail`` pin
 [15:8] ``collision[7:0]``   Sticky  Bit 8+c, two strobes met in channel c's slot,
-                                    in release 2.1 only in an unmasked slot
+                                    from release 2.1 only in an unmasked slot
 ====== ===================  ======  ===============================================
 
 Writing 1 to a sticky bit clears it. Writes to live bits are ignored. A read
 returns the bits as they stand when the core performs it.
 
 In releases 1.1 and 2.0 a collision sets its bit whether its slot is masked
-or not. In release 2.1 ``collision[c]`` follows what the edge link shows. A
-collision in channel c's slot sets it only when the output register load
+or not. From release 2.1 ``collision[c]`` follows what the edge link shows
+under the mask. A collision in channel c's slot sets it only when the output register load
 that carries that slot leaves nibble c unmasked, and a slot that goes out
 with nibble c at 0 because of ``CHANNEL_MASK`` sets nothing. The slot is that
 of the channel that owns the collision (specification, section Strobe
@@ -300,6 +337,13 @@ the overrunning strobe decides. For example, in the x2 lane of channels 0
 and 1, a strobe of channel 0 that overruns into channel 1's slot while that
 slot holds its own strobe sets ``collision[1]`` unless bit 1 of the mask is
 set for that load, whatever bit 0 is.
+
+A datapath reset or BIST entry decides by its edge in the count of the
+vector V whose slot holds the collision (specification, section Pipeline
+and latency). One that takes effect at V's edge 7 or earlier keeps the
+collision from setting its bit. One that takes effect at V's edge 8 or later
+lets it set the bit, also when V's load goes out as 0, which it does when
+that edge is 8 or 9.
 
 The bit is set one core period before the load that carries the slot. A
 read that the core performs at the edge of that load or later returns it
@@ -320,11 +364,11 @@ Nibble c is channel c's slot in every mode, so the mask acts per channel
 whatever ``CONTROL.mode`` is. To turn off an x2 or x4 lane, set the bits of
 every channel of the lane. The bits of one lane can be written in any order.
 
-Only the output register sees the mask, and in release 2.1 the collision
+Only the output register sees the mask, and from release 2.1 the collision
 bits too. The channel still reads its timing sets, and the merge keeps each
 lane's held drive state and carries overrun events into the next slot. In
-releases 1.1 and 2.0 ``STATUS.collision`` is set as without the mask, and in
-release 2.1 a collision in a masked slot sets nothing (section STATUS). When
+releases 1.1 and 2.0 ``STATUS.collision`` is set as without the mask, and
+from release 2.1 a collision in a masked slot sets nothing (section STATUS). When
 bit c is cleared, nibble c shows channel c's slot code again from the next
 output register load, with the drive state that the merge holds at that
 point.
@@ -460,16 +504,19 @@ Register writes in traffic
        all its events. Earlier vectors use the old one.
    * - FRAME_LENGTH
      - The check of the next beat uses the new value, counting from the
-       last alignment. Unless the new length matches the spacing and phase
-       of the frames, the receiver reports a frame error. Change it while
-       ``CONTROL.link_reset`` is held.
+       last frame beat read. A new length that matches the spacing of the
+       frames reports no error and loses no vector. Otherwise the receiver
+       reports a frame error at the first beat that breaks the rule, which
+       is a frame beat that comes sooner than L beats after the last one,
+       or the beat L beats after it when that beat has no frame bit.
+       Changing it while ``CONTROL.link_reset`` is held avoids the error.
    * - CHANNEL_MASK (from release 1.1)
      - Output register loads at edge 5 or 6 of the write and later use the
        new mask for every nibble, as section Access timing gives, and earlier
        loads the old. No beat mixes them. The first masked beat carries the
        slots of the vector whose edge 0 came 10 core cycles before that
        load.
-   * - CHANNEL_MASK and a collision on one edge (release 2.1)
+   * - CHANNEL_MASK and a collision on one edge (from release 2.1)
      - The mask loads at edge 4 or 5 of the write, the edge at which the
        collisions of the first beat under the new mask reach ``STATUS``.
        The new mask decides them, as it decides that beat's nibbles.
@@ -477,12 +524,12 @@ Register writes in traffic
        ``collision[c]`` as it was. Clearing bit c sends that beat's slot
        with its latest strobe and sets ``collision[c]``. Collisions of
        earlier beats follow the old mask.
-   * - CHANNEL_MASK while collision bits are set (release 2.1)
+   * - CHANNEL_MASK while collision bits are set (from release 2.1)
      - Set bits stay set. Clearing a mask bit sets no bit for the
        collisions that the mask suppressed.
    * - STATUS, clearing write
      - A sticky bit whose event reaches it at the edge where the write of 1
-       takes effect stays set. In release 2.1 a collision in a slot that
+       takes effect stays set. From release 2.1 a collision in a slot that
        goes out masked is no event, so a write of 1 at that edge clears
        ``collision[c]``.
    * - STATUS clearing write and CHANNEL_MASK write
@@ -521,8 +568,9 @@ Soft resets
        frame beat.
    * - ``datapath_reset`` set in traffic
      - Once the write takes effect, vectors are read and dropped, and
-       ``edge_data`` is 0 from the next output register load. Alignment and
-       status are kept.
+       ``edge_data`` is 0 from the next output register load. A load at the
+       edge where the write takes effect still carries its vector.
+       Alignment and status are kept.
    * - ``datapath_reset`` released
      - Every drive state is off. ``edge_data`` stays 0 until the first
        vector read after the release reaches the output register 10 core
@@ -567,11 +615,13 @@ Reset during an SPI transfer
 
 If ``rst_n`` is asserted while ``spi_cs_n`` is low, the frame issues no
 request to its end, whatever the SCK edges after the release, and
-``spi_miso`` carries no response data for the rest of it. The next frame, started after
+``spi_miso`` carries no response data for the rest of it. Its bits there are
+free. The next frame, started after
 ``spi_cs_n`` has been high and 100 ns or more after ``rst_n`` rises, works
 normally. A write whose request edge came before ``rst_n`` fell may or may not
 have reached the core. A register it wrote is reset anyway, and an SRAM word
-may hold the old or the new value.
+may hold the old or the new value. Every other SRAM word keeps its content,
+whenever ``rst_n`` falls.
 
 ``spi_cs_n`` rising early
 -------------------------

@@ -458,6 +458,17 @@ path from ``pmx_regs`` to the output registers is timed for that one period,
 as the ``quiet`` path is. Neither soft reset changes the mask, and
 ``datapath_reset`` and BIST hide it by holding ``quiet``.
 
+``quiet`` meets the same hazard. It is ``datapath_reset`` or ``bist_active``,
+and both are ``clk`` flip-flops that can change at a ``clk_half`` edge.
+``pmx_link_tx`` therefore holds ``quiet`` in a flip-flop of its own,
+``quiet_q``, which loads only at the ``clk`` edges where ``clk_half`` falls,
+and takes the flags' next values (the D side of each flag). A flag that
+changes at edge E reaches the load at E + 1 when E is not a ``clk_half``
+edge. When E is one, the load at E still carries its vector, as the chip's
+does, and the flag reaches the load at E + 2. Both paths, from the flags' D
+side to ``quiet_q`` and from ``quiet_q`` to the output registers, are timed
+for one core period.
+
 The mask adds no register stage, so the latency of section Pipeline and
 latency and the throughput of one vector every two core cycles hold for both
 releases.
@@ -611,7 +622,8 @@ and runs only during a transfer.
    * - Pad to every domain
      - ``rst_n``
      - ``pmx_reset_sync`` in ``clk`` and ``pat_clk``, direct in the SPI
-       domain
+       domain. The SRAM drivers' ``pmx_reset_sync`` also synchronizes the
+       assertion.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
 most one core period, 7.272 ns.
@@ -639,9 +651,13 @@ In every beat while aligned, the read side checks two things.
 * Distance. The synchronized write pointer minus the read pointer, modulo 8,
   must lie in 1 to 6. Otherwise it reports a slip.
 * Frame position. With ``FRAME_LENGTH`` = L above 0, the frame bit of the
-  entry read must be 1 exactly when the number of beats since alignment is a
-  multiple of L. Otherwise it reports a frame error. With L = 0 the frame bit
-  is not checked, and values of L from 1 to 7 are not supported.
+  entry read must be 1 exactly when the entry comes L beats after the last
+  frame beat read. Otherwise it reports a frame error. The frame beat of
+  alignment is the first frame beat read, and the count of beats restarts at
+  every frame beat, whatever L is, so a length written in traffic is checked
+  from the last frame. Under a constant L the frame beats fall on the
+  multiples of L since alignment. With L = 0 the frame bit is not checked,
+  and values of L from 1 to 7 are not supported. The count stops at 65,535.
 
 A slip or frame error sets its sticky bit in STATUS, clears ``aligned``,
 stops valid vectors and waits for the next frame toggle to align again. The
@@ -665,6 +681,23 @@ as recovery against the first SCK edge.
 ``rst_n`` returns every register to its reset value, stops ``edge_clk`` low,
 sets ``edge_data``, ``bist_done`` and ``bist_fail`` to 0, and leaves the SRAM
 contents as they are. The contents are undefined after power-up.
+
+The registers that drive the SRAMs' inputs take a reset of their own,
+``sram_rst_n``. They are the address and enable registers of each channel,
+the register block's ``word`` (the write data of every SRAM), each BIST
+collar's command, address and data registers, and ``sram_bist_en``
+(``A_BIST_EN``). A ``pmx_reset_sync`` in ``clk`` whose two flip-flops take
+the assertion of ``rst_n`` as well as its release drives ``sram_rst_n``, so
+these registers change only at ``clk`` edges, and ``rst_n`` never moves an
+SRAM input inside the macro's hold window after an ``A_CLK`` edge. They are
+cleared at the second ``clk`` edge after ``rst_n`` falls, or at the third
+when the first stage misses the fall. In the cycles before that they load
+from the rest of the core, which is already in reset, so no new access
+starts. An access that the macro took at an edge before the clear completes,
+so a word being written holds its old or its new value and every other word
+keeps its content. ``sram_rst_n`` is released two ``clk`` edges after
+``rst_n`` rises, as the core reset is. In test mode the synchronizer passes
+``rst_n``, as the others do.
 
 .. list-table:: Resets of one domain or unit
    :header-rows: 1
@@ -717,7 +750,7 @@ The SPI domain clears ``started`` only with ``spi_cs_n`` high, and clears
 ``started`` at 0, sets it and sets ``armed``. Requests are issued only while
 ``armed`` is set. A frame during which ``rst_n`` is asserted therefore issues
 no request to its end, and ``spi_miso`` carries no response data for its
-rest.
+rest. The bits that ``spi_miso`` shows then are free.
 
 SPI protocol
 ============
@@ -746,7 +779,8 @@ Bit      Command byte            Meaning
 =======  ======================  =========================================
 7        read                    1 read, 0 write
 6        SRAM                    1 SRAM word, 0 register
-2:0      channel                 Channel of an SRAM access
+2:0      channel                 Channel of an SRAM access, ignored in a
+                                 register access
 5:3      (ignored)
 =======  ======================  =========================================
 
@@ -867,7 +901,9 @@ and the functional clocks running. ``bist_en`` is synchronized into ``clk``.
        a datapath reset and sets every edge-link nibble to 0. Then follow
        at least one cycle with ``A_MEN`` and ``A_BIST_MEN`` low, the change
        of ``A_BIST_EN`` to 1, and at least one more cycle with both enables
-       low.
+       low. ``rst_n`` resets the ``bist_en`` synchronizer, so when
+       ``bist_en`` is still high as ``rst_n`` rises, a new run starts once
+       the synchronizer shows it high after the release.
    * - March C-
      - up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0),
        with words of all zeros and all ones, on all eight SRAMs in parallel.
@@ -1731,9 +1767,11 @@ when the mask is written, and clearing a mask bit brings back no collision
 that the mask suppressed. Writing 1 to a bit clears it as before, and a
 collision that passes the gate at the edge of that write leaves the bit
 set. A ``STATUS`` write and a mask load never fall on one edge, because SPI
-requests reach the core one at a time (section SPI protocol). Under
-``CONTROL.datapath_reset`` or BIST the merge registers no collision, as in
-release 2.0.
+requests reach the core one at a time (section SPI protocol). A datapath
+reset or BIST entry that takes effect at V's edge 7 or earlier keeps V's
+collision out of the merge's register, as in release 2.0. One that takes
+effect at V's edge 8 or later leaves the collision to set ``collision[c]``,
+also when V's load goes out as 0, which it does when that edge is 8 or 9.
 
 Taking the next value costs no cell over taking the output, because the
 D side of each mask flip-flop is already a net of release 2.0's layout.
@@ -1787,3 +1825,73 @@ fails.
 The ECO's record (run ``metal_eco``) gives the spare cells used and the
 clusters left, the nets routed again, the deck's ratios on the repaired
 SRAM inputs and the slack of the changed paths.
+
+Release 2.2
+===========
+
+Release 2.2 is the 150 MHz grade laid out again from synthesis, with release
+2.1's function and four faults of releases 1.0 to 2.1 mended. Its RTL is
+release 2.1's with the patch ``eco/rev3_150/rtl.patch``, and its constraints
+are those of ``constraints/`` with ``eco/rev3_150/constraints.patch``. The
+sections named in the table describe the mended design. The rest of this
+specification, with the figures of section 150 MHz speed grade, holds for
+release 2.2 wherever this section gives no other.
+
+.. list-table:: Faults of releases 1.0 to 2.1
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Releases 1.0 to 2.1
+     - Release 2.2
+   * - Datapath reset or BIST entry and exit at a ``clk_half`` edge
+     - The output registers read ``quiet`` as it changes at that edge. A
+       simulation without delays, of the RTL or of a netlist, then sends 0
+       one load before the chip does, or ends the zeros one load earlier.
+     - ``quiet_q`` changes only where ``clk_half`` falls (section Channel
+       mask)
+   * - ``FRAME_LENGTH`` written in traffic
+     - The count of beats runs modulo the length in force from alignment,
+       and under L = 0 it runs on to 65,535. A count kept modulo one length
+       says nothing about another, so a new length that matches the frames
+       can report a frame error. After L = 0 it does, unless the write came
+       within the first L beats after alignment.
+     - The count restarts at every frame beat read (section Elastic buffer
+       and link checks)
+   * - ``rst_n`` falling in traffic or in an SRAM write
+     - The core reset clears the registers that drive the SRAMs at once. A
+       fall within the macro's hold window after an ``A_CLK`` edge can then
+       write a wrong word or row, or disturb a read.
+     - ``sram_rst_n`` asserts at ``clk`` edges (section Resets)
+   * - Bound of ``bist_en``
+     - Case analysis holds ``bist_en`` in both functional modes, so no mode
+       times its path to the synchronizer.
+     - ``func`` leaves ``bist_en`` free and bounds it to one core period,
+       with hold dropped (section Clocks)
+
+``ID`` reads 0x504D5834, revision 3, so the card's software can tell
+release 2.2 from release 2.1. The ``part`` and ``edges`` fields are
+unchanged.
+
+Scan chains of release 2.2
+--------------------------
+
+The SRAM drivers' reset synchronizer follows the core reset synchronizer at
+the end of chain 1, which then holds 174 flip-flops, and ``quiet_q``
+follows the divider in chain 7, which holds 166. The chip holds 3,302
+flip-flops on its chains. Release 2.2's copy of this specification carries
+these lengths in the table of section Scan, and every other chain is release
+2.0's.
+
+Layout of release 2.2
+---------------------
+
+Release 2.2 is built as release 2.0 is, from synthesis with release 2.0's
+settings, core, spare clusters and steps, on release 2.0's die, pad ring and
+pin order. It keeps none of release 2.0's or 2.1's placement or wiring, so
+the repairs of release 2.1 are not carried over. The stricter antenna deck
+runs on its GDS as it does on release 2.1's.
+
+Release 2.2 is signed off as the level ``lough_pmx_150_rev3``. Its frozen
+comparison starts from release 2.0's final database and holds the ports,
+pins, pin order and outline.
