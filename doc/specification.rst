@@ -622,8 +622,7 @@ and runs only during a transfer.
    * - Pad to every domain
      - ``rst_n``
      - ``pmx_reset_sync`` in ``clk`` and ``pat_clk``, direct in the SPI
-       domain. The SRAM drivers' ``pmx_reset_sync`` also synchronizes the
-       assertion.
+       domain. The SRAM drivers' ``pmx_reset_sync`` takes the core reset.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
 most one core period, 7.272 ns.
@@ -686,18 +685,21 @@ The registers that drive the SRAMs' inputs take a reset of their own,
 ``sram_rst_n``. They are the address and enable registers of each channel,
 the register block's ``word`` (the write data of every SRAM), each BIST
 collar's command, address and data registers, and ``sram_bist_en``
-(``A_BIST_EN``). A ``pmx_reset_sync`` in ``clk`` whose two flip-flops take
-the assertion of ``rst_n`` as well as its release drives ``sram_rst_n``, so
-these registers change only at ``clk`` edges, and ``rst_n`` never moves an
-SRAM input inside the macro's hold window after an ``A_CLK`` edge. They are
-cleared at the second ``clk`` edge after ``rst_n`` falls, or at the third
-when the first stage misses the fall. In the cycles before that they load
-from the rest of the core, which is already in reset, so no new access
-starts. An access that the macro took at an edge before the clear completes,
-so a word being written holds its old or its new value and every other word
-keeps its content. ``sram_rst_n`` is released two ``clk`` edges after
-``rst_n`` rises, as the core reset is. In test mode the synchronizer passes
-``rst_n``, as the others do.
+(``A_BIST_EN``). A ``pmx_reset_sync`` in ``clk`` drives ``sram_rst_n``.
+Its two flip-flops take the core reset, its assertion as well as its
+release, so these registers change only at ``clk`` edges, and ``rst_n``
+never moves an SRAM input inside the macro's hold window after an ``A_CLK``
+edge. They are cleared at the second ``clk`` edge after ``rst_n`` falls, or
+at the third when the first stage misses the fall. In the cycles before
+that they load from the rest of the core, which is already in reset, so no
+new access starts. An access that the macro took at an edge before the
+clear completes, so a word being written holds its old or its new value and
+every other word keeps its content. The core reset stays asserted until the
+second ``clk`` edge after ``rst_n`` rises, so an ``rst_n`` pulse of any
+length that resets the core also clears these registers. ``sram_rst_n`` is
+released at the fourth ``clk`` edge after ``rst_n`` rises, two edges after
+the core reset. In test mode the synchronizer passes ``rst_n``, as the
+others do.
 
 .. list-table:: Resets of one domain or unit
    :header-rows: 1

@@ -47,6 +47,13 @@ New checks
        edge. The written word may then read back old or new (new command
        ``OP_READ_SRAM_EITHER``), and its neighbours, word 0 and the other
        channels' words must be unchanged.
+   * - ``rst_n`` pulse right after BIST
+     - bist
+     - After a complete March C- run, ``bist_en`` falls and ``rst_n`` falls
+       0.5 ns after rising ``clk`` edge 1, 2, 3 or 4, for 4.5 to 6 ns between
+       two edges (new command ``OP_BIST_EXIT_RESET``). 100 ns later no BIST
+       result may show, 24 timing sets written over SPI must read back, and
+       every beat of traffic through them is compared.
 
 The SRAM check runs in the bench's runs, which simulate the RTL and
 netlists without cell delays. It is off in the scan run, where shift loads
@@ -125,6 +132,48 @@ Open and unchecked
   not compared beat by beat.
 * The SRAM check starts at the first ``A_CLK`` edge and compares exact
   times, so it holds only in simulations without cell delays.
+
+Short ``rst_n`` pulse after BIST
+================================
+
+The first mended RTL fed the SRAM drivers' reset synchronizer from the
+``rst_n`` pin, so an ``rst_n`` pulse between two ``clk`` rising edges reset
+the core but never reached ``sram_rst_n``. After such a pulse in the first
+cycles after ``bist_en`` falls, the BIST controller is idle and
+``A_BIST_EN`` stays high, so SPI SRAM writes are dropped and the channels
+read an all-zero timing set. The synchronizer now takes the core reset.
+
+A new section of the ``bist`` run (new command ``OP_BIST_EXIT_RESET``)
+ends a complete March C- run four times, then lowers ``bist_en`` and drops
+``rst_n`` 0.5 ns after rising ``clk`` edge 1, 2, 3 or 4 after the fall, for
+4.5, 5.0, 5.5 and 6.0 ns. The bench fails the run if a rising edge comes
+while ``rst_n`` is low, which it did on a pulse widened to 7 ns. 100 ns
+after the release, ``bist_done``, ``bist_fail`` and ``STATUS`` must show no
+BIST result, 24 timing sets written over SPI must read back, and 60 beats
+of traffic through them in x4, x1, x2 and x4 are compared load by load.
+The generator requires at least half of those beats to differ from what
+all-zero timing sets give (55, 45, 52 and 55 of 60).
+
+On the RTL before the change the ``bist`` run fails, and with the bench's
+error limit raised every case fails, 303 errors in all. The first lines of
+each case::
+
+   SRAM 0 word 09 reads 000000000000, expected 1801ffe0019d     (edge 1, 4.5 ns)
+   SRAM 0 word 03 reads 000000000000, expected 3400801c7400     (edge 2, 5.0 ns)
+   SRAM 0 word 44 reads 000000000000, expected 02da00000000     (edge 3, 5.5 ns)
+   SRAM 0 word 26 reads 000000000000, expected 20038020dc00     (edge 4, 6.0 ns)
+   edge_data 0c814281, expected 0c804181                        (edge 1, first load)
+
+The other eleven runs pass on it. On the changed RTL all twelve pass::
+
+   PASS  bench        17 of 17 items passed, 15 s
+
+The pulse is timed at the pins of a simulation without delays, with
+``bist_en`` falling at a falling ``clk`` edge and a fixed 0.5 ns offset. The
+release of ``sram_rst_n`` at the fourth edge is not seen by the bench,
+which reads only the pins and SPI, and BIST starts after a chip reset in
+these cases, not in traffic. Word 0 also reads back 0 on the RTL before the
+change, because the macro's last output after March C- is 0.
 
 Bound of ``bist_en``
 ====================

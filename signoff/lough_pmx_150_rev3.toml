@@ -96,6 +96,13 @@ from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.frame_toggle", "u_core.
 reason = "the elastic buffer's Gray write pointer and frame toggle into clk, and the SPI request and acknowledge toggles, each through a pmx_sync of two flip-flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+to = ["u_core.u_sync_bist.stages"]
+modes = ["func"]
+reason = "bist_en from the tester into clk through the pmx_sync of the BIST request, bounded to one core period"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
@@ -112,7 +119,7 @@ reason = "the SPI domain takes rst_n without a synchronizer, because spi_sck run
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n asserts the core, pattern and edge-link resets at once and releases them through a pmx_reset_sync in clk, pat_clk and clk_half; the reset of the registers that drive the SRAMs asserts and releases through the two flip-flops of a pmx_reset_sync in clk, so that they change only at clk edges"
+reason = "rst_n asserts the core, pattern and edge-link resets at once and releases them through a pmx_reset_sync in clk, pat_clk and clk_half; the reset of the registers that drive the SRAMs takes the core reset through the two flip-flops of a pmx_reset_sync in clk, so that they change only at clk edges and every pulse that resets the core reaches them"
 
 [[crossing]]
 scheme = "qualified"

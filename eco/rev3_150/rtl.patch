@@ -32,10 +32,17 @@ index 02fb9b5..57c5efc 100644
      .men          (bist_men),
      .wen          (bist_wen),
 diff --git a/rtl/pmx_core.sv b/rtl/pmx_core.sv
-index 621faee..7b42c07 100644
+index 621faee..34911ac 100644
 --- a/rtl/pmx_core.sv
 +++ b/rtl/pmx_core.sv
-@@ -32,10 +32,12 @@ module pmx_core #(
+@@ -27,15 +27,18 @@ module pmx_core #(
+   // Clocks and resets
+   logic                          pat_clk_tree;
+   logic                          spi_clk_tree;
+-  // The phase check reads the core reset in its disable condition
++  // The phase check reads the core reset in its disable condition, and the
++  // SRAM drivers' reset synchronizer samples it
+   /* verilator lint_off SYNCASYNCNET */
    logic                          core_rst_n;
    /* verilator lint_on SYNCASYNCNET */
    logic                          pat_rst_n;
@@ -48,7 +55,7 @@ index 621faee..7b42c07 100644
    logic                          vector_valid;
    logic [31:0]                   vector_data;
    logic [23:0]                   symbols;
-@@ -54,6 +56,7 @@ module pmx_core #(
+@@ -54,6 +57,7 @@ module pmx_core #(
    logic [1:0]                    mode;
    logic                          link_reset;
    logic                          datapath_reset;
@@ -56,7 +63,7 @@ index 621faee..7b42c07 100644
    logic [19:0]                   benes_controls;
    logic [15:0]                   frame_length;
    logic [7:0][TIME_BITS-1:0]     offsets;
-@@ -78,6 +81,7 @@ module pmx_core #(
+@@ -78,6 +82,7 @@ module pmx_core #(
    // Memory BIST
    logic                          bist_request;
    logic                          bist_active;
@@ -64,7 +71,7 @@ index 621faee..7b42c07 100644
    logic                          sram_bist_en;
    logic                          bist_men;
    logic                          bist_wen;
-@@ -120,6 +124,8 @@ module pmx_core #(
+@@ -120,6 +125,8 @@ module pmx_core #(
    logic                          reset_core_scan_out;
    logic                          reset_pat_scan_in;
    logic                          reset_pat_scan_out;
@@ -73,19 +80,21 @@ index 621faee..7b42c07 100644
  
    // Put the pattern and SPI clocks on clk in test mode
    pmx_clock_mux u_clock_mux_pat (
-@@ -147,6 +153,22 @@ module pmx_core #(
+@@ -147,6 +154,24 @@ module pmx_core #(
      .scan_out  (reset_core_scan_out)
    );
  
 +  // Assert and release the SRAM drivers' reset at clk edges
 +  // The registers that drive the SRAMs' inputs must never change inside the
-+  // macros' hold window after an A_CLK edge, so this synchronizer also takes
-+  // the assertion of rst_n through its two flip-flops.
++  // macros' hold window after an A_CLK edge, so this synchronizer takes the
++  // core reset through its two flip-flops. The core reset stays low until
++  // the second clk edge after rst_n rises, so every rst_n pulse that resets
++  // the core also reaches sram_rst_n, however short it is.
 +  pmx_reset_sync #(
 +    .ASYNC_ASSERT (1'b0)
 +  ) u_reset_sync_sram (
 +    .clk       (clk),
-+    .rst_n_in  (rst_n),
++    .rst_n_in  (core_rst_n),
 +    .test_mode (test_mode),
 +    .rst_n_out (sram_rst_n),
 +    .scan_en   (scan_en),
@@ -96,7 +105,7 @@ index 621faee..7b42c07 100644
    pmx_reset_sync u_reset_sync_pat (
      .clk       (pat_clk_tree),
      .rst_n_in  (rst_n),
-@@ -159,6 +181,7 @@ module pmx_core #(
+@@ -159,6 +184,7 @@ module pmx_core #(
  
    // Drop vectors in datapath reset and BIST
    assign hold = datapath_reset || bist_active;
@@ -104,7 +113,7 @@ index 621faee..7b42c07 100644
  
    // Receive the pattern link
    pmx_link_rx u_link_rx (
-@@ -207,6 +230,7 @@ module pmx_core #(
+@@ -207,6 +233,7 @@ module pmx_core #(
      ) u_channel (
        .clk          (clk),
        .rst_n        (core_rst_n),
@@ -112,7 +121,7 @@ index 621faee..7b42c07 100644
        .phase_next   (phase_next),
        .hold         (hold),
        .tset_index   (vector_data[31:24]),
-@@ -292,7 +316,7 @@ module pmx_core #(
+@@ -292,7 +319,7 @@ module pmx_core #(
      .test_mode     (test_mode),
      .scan_en       (scan_en),
      .slot_code     (slot_code),
@@ -121,7 +130,7 @@ index 621faee..7b42c07 100644
      .channel_mask  (channel_mask),
      .phase_next    (phase_next),
      .edge_clk      (edge_clk),
-@@ -342,6 +366,7 @@ module pmx_core #(
+@@ -342,6 +369,7 @@ module pmx_core #(
    ) u_regs (
      .clk            (clk),
      .rst_n          (core_rst_n),
@@ -129,7 +138,7 @@ index 621faee..7b42c07 100644
      .phase_next     (phase_next),
      .req_toggle     (req_toggle),
      .req_command    (req_command),
-@@ -352,6 +377,7 @@ module pmx_core #(
+@@ -352,6 +380,7 @@ module pmx_core #(
      .mode           (mode),
      .link_reset     (link_reset),
      .datapath_reset (datapath_reset),
@@ -137,7 +146,7 @@ index 621faee..7b42c07 100644
      .benes_controls (benes_controls),
      .frame_length   (frame_length),
      .offsets        (offsets),
-@@ -388,8 +414,10 @@ module pmx_core #(
+@@ -388,8 +417,10 @@ module pmx_core #(
    pmx_mbist u_mbist (
      .clk          (clk),
      .rst_n        (core_rst_n),
@@ -148,7 +157,7 @@ index 621faee..7b42c07 100644
      .sram_bist_en (sram_bist_en),
      .men          (bist_men),
      .wen          (bist_wen),
-@@ -413,13 +441,13 @@ module pmx_core #(
+@@ -413,13 +444,13 @@ module pmx_core #(
    // passes to another clock tree.
    //    0: channel 0 segment 0, merge 0 segment 0
    //    1: channel 0 segment 1, band 0 read-back, BIST controller, BIST request synchronizer,
@@ -164,7 +173,7 @@ index 621faee..7b42c07 100644
    //    8: channel 4 segment 0, merge 1 segment 0
    //    9: channel 4 segment 1, link receiver pattern side B, pattern reset synchronizer
    //   10: channel 5 segment 0, band 2 read-back, merge 1 segment 1
-@@ -452,7 +480,8 @@ module pmx_core #(
+@@ -452,7 +483,8 @@ module pmx_core #(
    assign mbist_scan_in = band_scan_out[0];
    assign sync_bist_scan_in = mbist_scan_out;
    assign reset_core_scan_in = sync_bist_scan_out;

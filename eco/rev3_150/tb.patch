@@ -1,5 +1,5 @@
 diff --git a/tb/lough_pmx_tb.sv b/tb/lough_pmx_tb.sv
-index 7221671..2fba4bb 100644
+index 7221671..282bde4 100644
 --- a/tb/lough_pmx_tb.sv
 +++ b/tb/lough_pmx_tb.sv
 @@ -10,7 +10,7 @@
@@ -11,7 +11,7 @@ index 7221671..2fba4bb 100644
                                         192, 264, 234, 229, 185, 237, 234, 245};
    localparam int SCAN_FLUSH = 2048;
    localparam real SCAN_PERIOD = 40.0;
-@@ -39,6 +39,10 @@ module lough_pmx_tb;
+@@ -39,6 +39,11 @@ module lough_pmx_tb;
    localparam logic [7:0] OP_RAW = 8'h14;
    localparam logic [7:0] OP_BIST_PULSE = 8'h15;
    localparam logic [7:0] OP_WRITE_AT = 8'h16;
@@ -19,10 +19,11 @@ index 7221671..2fba4bb 100644
 +  localparam logic [7:0] OP_RESET_AT = 8'h18;
 +  localparam logic [7:0] OP_WRITE_SRAM_RESET = 8'h19;
 +  localparam logic [7:0] OP_READ_SRAM_EITHER = 8'h1A;
++  localparam logic [7:0] OP_BIST_EXIT_RESET = 8'h1B;
  
    localparam logic [7:0] TAG_END = 8'h00;
    localparam logic [7:0] TAG_ALLOW = 8'h01;
-@@ -507,6 +511,11 @@ module lough_pmx_tb;
+@@ -507,6 +512,11 @@ module lough_pmx_tb;
            mask_edges = 0;
            mask_tracking = 1'b1;
          end
@@ -34,7 +35,7 @@ index 7221671..2fba4bb 100644
          #10;
          spi_cs_n = 1'b1;
          #15;
-@@ -522,6 +531,40 @@ module lough_pmx_tb;
+@@ -522,6 +532,40 @@ module lough_pmx_tb;
      #40;
    endtask
  
@@ -75,7 +76,7 @@ index 7221671..2fba4bb 100644
    task automatic write_register(input logic [7:0] address, input logic [31:0] data);
      logic [127:0] miso;
      mask_write = address == CHANNEL_MASK;
-@@ -629,6 +672,8 @@ module lough_pmx_tb;
+@@ -629,6 +673,8 @@ module lough_pmx_tb;
  
    // Command interpreter
    logic [63:0] command_tape [0:8191];
@@ -84,7 +85,7 @@ index 7221671..2fba4bb 100644
    longint unsigned bist_start_cycle;
    longint unsigned bist_cycles;
    longint unsigned first_bist_cycles = 0;
-@@ -652,6 +697,24 @@ module lough_pmx_tb;
+@@ -652,6 +698,24 @@ module lough_pmx_tb;
      end
    end
  
@@ -109,15 +110,16 @@ index 7221671..2fba4bb 100644
    task automatic run_commands();
      int index;
      logic [7:0] op;
-@@ -663,6 +726,7 @@ module lough_pmx_tb;
+@@ -663,6 +727,8 @@ module lough_pmx_tb;
      int tries;
      realtime reference;
      realtime request;
 +    bit late;
++    longint unsigned pulse_cycle;
      index = 0;
      forever begin
        op = command_tape[index][63:56];
-@@ -688,9 +752,30 @@ module lough_pmx_tb;
+@@ -688,9 +754,30 @@ module lough_pmx_tb;
          OP_WRITE_SRAM: write_sram(a[10:8], a[7:0], b[47:0]);
          OP_READ_SRAM: begin
            read_sram(a[10:8], a[7:0], word);
@@ -127,7 +129,7 @@ index 7221671..2fba4bb 100644
 +          else if (word !== b[47:0])
              fail($sformatf("SRAM %0d word %02h reads %012h, expected %012h", a[10:8], a[7:0], word, b[47:0]));
 +          either_armed = 1'b0;
-         end
++        end
 +
 +        // Accept the old value too in the next SRAM read
 +        OP_READ_SRAM_EITHER: begin
@@ -144,12 +146,12 @@ index 7221671..2fba4bb 100644
 +          write_sram(a[10:8], a[7:0], b[47:0]);
 +          sram_reset_write = 1'b0;
 +          wait (sram_reset_done);
-+        end
+         end
 +
          OP_RELEASE: releases++;
          OP_PAT_PERIOD: begin
            pat_period = (a == 0) ? 2.0 * period_ns : real'(a) / 1000.0;
-@@ -703,12 +788,33 @@ module lough_pmx_tb;
+@@ -703,12 +790,51 @@ module lough_pmx_tb;
            #(real'(a) / 1000.0);
            rst_n = 1'b1;
          end
@@ -178,6 +180,24 @@ index 7221671..2fba4bb 100644
 +            bist_en = a[32];
 +            if (a[32]) bist_start_cycle = cycles;
 +          end
++        end
++
++        // Lower bist_en at a falling clk edge and pulse rst_n a[31:8] ps after rising edge a[7:0] that follows, for b[31:0] ps
++        // A rising edge while rst_n is low fails the run, because the pulse
++        // must fit between two edges.
++        OP_BIST_EXIT_RESET: begin
++          @(negedge clk);
++          bist_en = 1'b0;
++          $display("bist_en cleared at %0.3f ns", $realtime);
++          repeat (int'(a[7:0])) @(posedge clk);
++          #(real'(a[31:8]) / 1000.0);
++          pulse_cycle = cycles;
++          $display("rst_n pulse of %0.3f ns at %0.3f ns, %0.3f ns after rising clk edge %0d after the fall of bist_en",
++                   real'(b[31:0]) / 1000.0, $realtime, real'(a[31:8]) / 1000.0, a[7:0]);
++          rst_n = 1'b0;
++          #(real'(b[31:0]) / 1000.0);
++          rst_n = 1'b1;
++          if (cycles != pulse_cycle) fail("rst_n pulse after the fall of bist_en spans a rising clk edge");
 +        end
 +
          OP_BIST_PULSE: begin
