@@ -261,9 +261,13 @@ timing:
 	@cat $(REPORTS)/timing_summary.rpt
 
 # Final database
-$(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
+# A release may put a stage of its own between the ECO and the final
+# database, and names that stage's database in FINISH_INPUT.
+FINISH_INPUT ?= 6_1_eco
+$(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish THREADS=$(THREADS)$(GRADE))
 
+$(FLOW_DIR)/6_final.odb: export FINISH_INPUT := $(FINISH_INPUT)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call run_stage,flow/finish.tcl)
 
@@ -407,10 +411,10 @@ sim-reset-fast:
 # Release 1.1's ECO times the nets that it does not touch on release 1.0's
 # sign-off extraction, so it follows release 1.0's sign-off. Release 2.0's
 # sign-off compares its footprint with release 1.0's final database, so it
-# waits for that too. Release 2.1 is a metal-only change on release 2.0's
-# final database, so it starts when that database exists and runs beside
-# release 1.1. A release runs on when another fails, so that one run lists
-# every miss.
+# waits for that too. Release 2.2 is laid out again from synthesis beside
+# them at REV3_THREADS, and its sign-off waits for release 2.0's final
+# database, which its frozen check compares with. A release runs on when
+# another fails, so that one run lists every miss.
 # Release 1.0's recorded hashes come from builds at 8 threads, so make
 # signoff pins that count for releases 1.0 and 1.1. Release 2.0 takes
 # SPEED_THREADS, 7 unless given, which fills 15 cores with the two builds.

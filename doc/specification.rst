@@ -1891,8 +1891,11 @@ Layout of release 2.2
 Release 2.2 is built as release 2.0 is, from synthesis with release 2.0's
 settings, core, spare clusters and steps, on release 2.0's die, pad ring and
 pin order. It keeps none of release 2.0's or 2.1's placement or wiring, so
-the repairs of release 2.1 are not carried over. The stricter antenna deck
-runs on its GDS as it does on release 2.1's.
+the repairs of release 2.1 are not carried over. Instead, a stage between
+the ECO and the final database jumpers every SRAM input whose flow ratio
+and the SRAM's own ratio (``ANTENNAMAXAREACAR`` in its LEF) together pass
+200, as release 2.1 does for its three nets. The stricter antenna deck runs
+on its GDS as it does on release 2.1's.
 
 Release 2.2 is signed off as the level ``lough_pmx_150_rev3``. Its frozen
 comparison starts from release 2.0's final database and holds the ports,

@@ -3,7 +3,13 @@
 source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $threads
-read_db $flow_dir/6_1_eco.odb
+
+# Read the ECO's database, or that of a release's own stage after it
+set input 6_1_eco
+if {[info exists ::env(FINISH_INPUT)]} {
+  set input $::env(FINISH_INPUT)
+}
+read_db $flow_dir/$input.odb
 read_libraries
 set block [ord::get_db_block]
 

@@ -1,6 +1,7 @@
 # Antenna ratios of the jumpered SRAM inputs
 
 source flow/settings.tcl
+source flow/jumpers.tcl
 read_db $flow_dir/6_1_eco.odb
 set report $report_dir/6_1_eco.rpt
 
@@ -12,17 +13,7 @@ set file [open $report a]
 foreach name $sram_antenna_nets {
   set rpt $report_dir/6_1_eco_antenna_$name.rpt
   check_antennas -net $name -verbose -report_file $rpt
-  set input [open $rpt]
-  set text [read $input]
-  close $input
-  set ratios [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\n\s+Required ratio:\s+200\.00 \(Cumulative area\)} $text]
-  if {[llength $ratios] == 0} {
-    utl::error FLW 719 "$rpt gives no unprotected cumulative ratio for $name"
-  }
-  set worst 0
-  foreach {match ratio} $ratios {
-    set worst [expr {max($worst, $ratio)}]
-  }
+  set worst [worst_ratio $rpt]
   set verdict [expr {$worst <= $sram_antenna_aim ? "within" : "OVER"}]
   set line [format "SRAM input %-20s worst unprotected cumulative ratio %.1f, %s the aim of %d" $name $worst $verdict $sram_antenna_aim]
   puts $file $line

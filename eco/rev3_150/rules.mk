@@ -23,9 +23,22 @@ REV3_PATCHES := $(sort $(wildcard eco/metal_150/*.patch)) $(sort $(wildcard $(RE
 # themselves, which differs from the copy only in the bound of bist_en,
 # whose hold is not checked in either.
 REV3_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV3_FLOW) NETLIST=$(REV3_SYNTH) SDC=$(REV3_SDC) \
-  THREADS=$(REV3_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332
+  THREADS=$(REV3_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332 \
+  FINISH_INPUT=6_1_antenna
 
-.PHONY: rev3-sources rev3-synth rev3-place rev3-layout rev3-gds rev3-timing
+# Jumpers on the SRAM inputs after the ECO
+# The stricter antenna deck adds the metal inside the SRAMs, which the
+# flow's check does not count, so the SRAM inputs get a stage of their own
+# between the ECO and the final database.
+ifeq ($(FLOW_DIR),$(REV3_FLOW))
+$(STAMPS)/antenna: $(REV3_DIR)/antenna.tcl flow/jumpers.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
+	$(call stamp,antenna THREADS=$(THREADS)$(GRADE))
+
+$(FLOW_DIR)/6_1_antenna.odb: $(STAMPS)/antenna
+	$(call run_stage,$(REV3_DIR)/antenna.tcl)
+endif
+
+.PHONY: rev3-sources rev3-synth rev3-place rev3-layout rev3-antenna rev3-gds rev3-timing
 
 rev3-sources: $(REV3_SRC)/design.json
 rev3-synth: $(REV3_SYNTH)
@@ -72,6 +85,9 @@ rev3-place: $(REV3_SYNTH) $(REV3_SRC)/design.json
 rev3-layout: $(REV3_SYNTH) $(REV3_SRC)/design.json
 	$(REV3_MAKE) $(REV3_FLOW)/6_1_eco.odb
 
+rev3-antenna: $(REV3_SYNTH) $(REV3_SRC)/design.json
+	$(REV3_MAKE) $(REV3_FLOW)/6_1_antenna.odb
+
 rev3-gds: $(REV3_SYNTH) $(REV3_SRC)/design.json
 	$(REV3_MAKE) $(REV3_FLOW)/6_final.gds $(REV3_FLOW)/6_final.v
 
@@ -115,8 +131,10 @@ test-rev3: rev3-sources rev3-synth
 rev3-picture: $(REV3_FLOW)/reports/6_final_spares.png
 
 $(REV3_FLOW)/reports/6_final_spares.png: $(REV3_FLOW)/6_final.odb $(ECO_DIR)/picture.py
+	nets="$$(awk '/^Jumper / {print $$2}' $(REV3_FLOW)/reports/6_1_antenna.rpt)"; \
+	test -n "$$nets" || { echo "rev3-picture: no jumpered nets in $(REV3_FLOW)/reports/6_1_antenna.rpt"; exit 1; }; \
 	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(REV3_FLOW)/6_final.def \
-	  -rd mark='spare_*' -rd marker_um=12 -rd png_file=$@
+	  -rd mark='spare_*' -rd "nets=$$nets" -rd marker_um=12 -rd png_file=$@
 
 # Spare cluster table of the integration notes, from release 2.2's final database
 .PHONY: rev3-spares
