@@ -1894,8 +1894,10 @@ pin order. It keeps none of release 2.0's or 2.1's placement or wiring, so
 the repairs of release 2.1 are not carried over. Instead, a stage between
 the ECO and the final database jumpers every SRAM input whose flow ratio
 and the SRAM's own ratio (``ANTENNAMAXAREACAR`` in its LEF) together pass
-200, as release 2.1 does for its three nets. The stricter antenna deck runs
-on its GDS as it does on release 2.1's.
+200, as release 2.1 does for its three nets. The same stage first repairs
+hold into ``clk_half`` and ``edge_clk`` on the extracted routes at the fast
+corner alone, which the ECO leaves out. The stricter antenna deck runs on
+its GDS as it does on release 2.1's.
 
 Release 2.2 is signed off as the level ``lough_pmx_150_rev3``. Its frozen
 comparison starts from release 2.0's final database and holds the ports,

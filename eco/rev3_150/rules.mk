@@ -24,21 +24,21 @@ REV3_PATCHES := $(sort $(wildcard eco/metal_150/*.patch)) $(sort $(wildcard $(RE
 # whose hold is not checked in either.
 REV3_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV3_FLOW) NETLIST=$(REV3_SYNTH) SDC=$(REV3_SDC) \
   THREADS=$(REV3_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332 \
-  FINISH_INPUT=6_1_antenna
+  FINISH_INPUT=6_1_patch
 
-# Jumpers on the SRAM inputs after the ECO
-# The stricter antenna deck adds the metal inside the SRAMs, which the
-# flow's check does not count, so the SRAM inputs get a stage of their own
-# between the ECO and the final database.
+# Stage of release 2.2 between the ECO and the final database
+# The ECO leaves out hold into clk_half and edge_clk, and the stricter
+# antenna deck adds the metal inside the SRAMs, which the flow's check does
+# not count. Both are repaired on the routed database in a stage of its own.
 ifeq ($(FLOW_DIR),$(REV3_FLOW))
-$(STAMPS)/antenna: $(REV3_DIR)/antenna.tcl flow/jumpers.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
-	$(call stamp,antenna THREADS=$(THREADS)$(GRADE))
+$(STAMPS)/patch: $(REV3_DIR)/patch.tcl $(REV3_DIR)/extract.tcl flow/jumpers.tcl $(CORNER_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/6_1_eco.odb FORCE
+	$(call stamp,patch THREADS=$(THREADS)$(GRADE))
 
-$(FLOW_DIR)/6_1_antenna.odb: $(STAMPS)/antenna
-	$(call run_stage,$(REV3_DIR)/antenna.tcl)
+$(FLOW_DIR)/6_1_patch.odb: $(STAMPS)/patch
+	$(call run_stage,$(REV3_DIR)/patch.tcl)
 endif
 
-.PHONY: rev3-sources rev3-synth rev3-place rev3-layout rev3-antenna rev3-gds rev3-timing
+.PHONY: rev3-sources rev3-synth rev3-place rev3-layout rev3-patch rev3-gds rev3-timing
 
 rev3-sources: $(REV3_SRC)/design.json
 rev3-synth: $(REV3_SYNTH)
@@ -85,8 +85,8 @@ rev3-place: $(REV3_SYNTH) $(REV3_SRC)/design.json
 rev3-layout: $(REV3_SYNTH) $(REV3_SRC)/design.json
 	$(REV3_MAKE) $(REV3_FLOW)/6_1_eco.odb
 
-rev3-antenna: $(REV3_SYNTH) $(REV3_SRC)/design.json
-	$(REV3_MAKE) $(REV3_FLOW)/6_1_antenna.odb
+rev3-patch: $(REV3_SYNTH) $(REV3_SRC)/design.json
+	$(REV3_MAKE) $(REV3_FLOW)/6_1_patch.odb
 
 rev3-gds: $(REV3_SYNTH) $(REV3_SRC)/design.json
 	$(REV3_MAKE) $(REV3_FLOW)/6_final.gds $(REV3_FLOW)/6_final.v
@@ -131,8 +131,8 @@ test-rev3: rev3-sources rev3-synth
 rev3-picture: $(REV3_FLOW)/reports/6_final_spares.png
 
 $(REV3_FLOW)/reports/6_final_spares.png: $(REV3_FLOW)/6_final.odb $(ECO_DIR)/picture.py
-	nets="$$(awk '/^Jumper / {print $$2}' $(REV3_FLOW)/reports/6_1_antenna.rpt)"; \
-	test -n "$$nets" || { echo "rev3-picture: no jumpered nets in $(REV3_FLOW)/reports/6_1_antenna.rpt"; exit 1; }; \
+	nets="$$(awk '/^Jumper / && !seen[$$2]++ {print $$2}' $(REV3_FLOW)/reports/6_1_patch.rpt)"; \
+	test -n "$$nets" || { echo "rev3-picture: no jumpered nets in $(REV3_FLOW)/reports/6_1_patch.rpt"; exit 1; }; \
 	klayout -zz -r $(ECO_DIR)/picture.py -rd def_file=$(REV3_FLOW)/6_final.def \
 	  -rd mark='spare_*' -rd "nets=$$nets" -rd marker_um=12 -rd png_file=$@
 
