@@ -540,7 +540,7 @@ handoff: $(HANDOFF_VIEWS)
 # Stop when an arc of a model differs from the timing of the final netlist
 	@echo "handoff: comparing the timing models with the final netlist"
 	scripts/compare_models --models $(HANDOFF_DIR)/lib --netlist $(FLOW_DIR)/6_final.v \
-	  --spef $(SIGNOFF_DIR)/parasitics --views $(HANDOFF_DIR)/work/views \
+	  --sdc $(CONSTRAINTS_DIR)/func.sdc --spef $(SIGNOFF_DIR)/parasitics --views $(HANDOFF_DIR)/work/views \
 	  --work $(HANDOFF_DIR)/work/compare --threads $(THREADS) 2>&1 | tee $(HANDOFF_DIR)/work/logs/compare_models.log
 
 	@echo "handoff: writing doc/pinout.rst"

@@ -50,6 +50,23 @@ lough_pmx_150_metal,setup_slack_ns,0.08638
 lough_pmx_150_metal,synth_cells,18322
 lough_pmx_150_metal,timed_endpoints,35919
 lough_pmx_150_metal,wire_length_um,2.14148e+06
+lough_pmx_150_rev3,bench_steady_end_ns,492527
+lough_pmx_150_rev3,bench_steady_start_ns,465877
+lough_pmx_150_rev3,bench_vector_cycles,2
+lough_pmx_150_rev3,cell_area_um2,427975
+lough_pmx_150_rev3,core_area_um2,1.93943e+06
+lough_pmx_150_rev3,die_area_um2,5.4675e+06
+lough_pmx_150_rev3,excepted_endpoints,748
+lough_pmx_150_rev3,exceptions,23
+lough_pmx_150_rev3,hold_slack_ns,0.084879
+lough_pmx_150_rev3,max_delays_ns,6.666
+lough_pmx_150_rev3,multicycles,3
+lough_pmx_150_rev3,period_ns,6.666
+lough_pmx_150_rev3,power_mw,66.8782
+lough_pmx_150_rev3,setup_slack_ns,0.253542
+lough_pmx_150_rev3,synth_cells,18213
+lough_pmx_150_rev3,timed_endpoints,35945
+lough_pmx_150_rev3,wire_length_um,2.15007e+06
 lough_pmx_channel_mask,bench_steady_end_ns,494958
 lough_pmx_channel_mask,bench_steady_start_ns,465884
 lough_pmx_channel_mask,bench_vector_cycles,2
