@@ -48,6 +48,13 @@ metal_trials            detailed    +0.031    0.00      +0.081    0         0   
                         route
 metal_eco               sign-off    +0.086    0.00      +0.083    0         0       427,237
 signoff_metal           sign-off    +0.086    0.00      +0.083    0         0       427,237
+rev3_tests              bench       (none)    (none)    (none)    (none)    (none)  (none)
+rev3_first              global      -0.974    (none)    (none)    0         (none)  (none)
+                        route
+                        (stopped)
+rev3_build              sign-off    +0.015    (none)    +0.064    0         0       427,240
+rev3_second             sign-off    +0.254    0.00      +0.085    0         0       427,975
+signoff_rev3            sign-off    +0.254    0.00      +0.085    0         0       427,975
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -93,3 +100,12 @@ deck on release 2.0's GDS. The slack and hold of ``metal_trials`` are the
 flow's, one corner a session on the extraction of its last full session,
 which stopped before a GDS. ``metal_eco`` and ``signoff_metal`` have no new
 cell, so their cell area is release 2.0's.
+
+The runs from ``rev3_tests`` on are of release 2.2, laid out again from
+synthesis. ``rev3_tests`` ran sign-off's bench on the RTL before and after
+each mend. ``rev3_first`` was stopped in the detailed route, and its slack
+is that of its global route. The folder of ``rev3_build`` was lost before
+its TNS was read; its other figures were read from its reports at the time.
+The row of ``signoff_rev3`` gives release 2.2's figures.
+The hold slack of ``rev3_build`` passed while its recovery failed (-0.916
+ns), which the Hold column does not show.
