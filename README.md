@@ -47,7 +47,7 @@ The release 1.0 column is run `route_eco_upsize` (and `route_rebuild`, which gav
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 |
 |---|---|---|---|---| --- | --- |
-| Setup in func and bist at the slow corner | 7.272 ns (6.666 ns in 2.0 and 2.1) | +0.539 ns | +0.481 ns (`u_core.u_regs.address[1]` to `word[2]`) | +0.087 ns (`u_core.u_mbist.element[0]` to channel 1's `u_collar.bist_addr[5]`); register read +0.53 ns | +0.086 ns (release 2.0's BIST address path); collision bits +0.30 ns and ID bits +0.51 ns (flow extraction) | +0.254 ns (`u_core.u_mbist.sram_bist_en_reg` to channel 4's word clock gate) |
+| Setup in func and bist at the slow corner | 7.272 ns in 1.0 and 1.1; 6.666 ns in 2.0, 2.1 and 2.2 | +0.539 ns | +0.481 ns (`u_core.u_regs.address[1]` to `word[2]`) | +0.087 ns (`u_core.u_mbist.element[0]` to channel 1's `u_collar.bist_addr[5]`); register read +0.53 ns | +0.086 ns (release 2.0's BIST address path); collision bits +0.30 ns and ID bits +0.51 ns (flow extraction) | +0.254 ns (`u_core.u_mbist.sram_bist_en_reg` to channel 4's word clock gate) |
 | Setup in shift at the slow corner | 40 ns | +6.823 ns | +6.812 ns | +6.843 ns | +6.845 ns | +6.954 ns |
 | Hold, every mode, slow, typical and fast | 0 ns | +0.043 ns (func, fast); +0.062 ns (shift, fast) | +0.038 ns (func, fast, release 1.0's path into `out_data[25]`); +0.064 ns (shift, fast) | +0.081 ns (func and shift, fast, `u_core.u_regs.word[5]` to channel 3's SRAM) | +0.083 ns (func, bist and shift, fast); collision bits +0.26 ns and ID bits +0.11 ns at the fast corner (flow extraction) | +0.085 ns (shift, fast, `u_core.u_spi.req_data[22]` to `word[22]`); +0.099 ns (func and bist, fast) |
 | Clock slew at the typical corner | 150 ps | 113.7 ps | 109.1 ps | 62.4 ps | 62.4 ps | 86.9 ps |
@@ -70,7 +70,7 @@ The release 1.0 column is run `route_eco_upsize` (and `route_rebuild`, which gav
 | Global-route overflow | 0 | 0 | 0 | 0 | 0 (incremental route of the changed nets) | 0 |
 | DRC, density rules included | no violation | none | none | none | none | none |
 | LVS | every pin and port on its net | pass | pass | pass | pass | pass |
-| Scan, capture, BIST and reset simulations on the final netlist | pass | pass, with no delays and with the slow and fast SDF | pass, with no delays and with the slow and fast SDF (scan shift through chain 15 of 245) | pass at 6.666 ns, with no delays and with the slow and fast SDF | pass at 6.666 ns, with no delays and with the slow and fast SDF | 159 to 264 flip-flops, 3,302 in all (chain 1: 174, chain 7: 166); spare flip-flops on none |
+| Scan, capture, BIST and reset simulations on the final netlist | pass | pass, with no delays and with the slow and fast SDF | pass, with no delays and with the slow and fast SDF (scan shift through chain 15 of 245) | pass at 6.666 ns, with no delays and with the slow and fast SDF | pass at 6.666 ns, with no delays and with the slow and fast SDF | pass at 6.666 ns, with no delays and with the slow and fast SDF |
 
 The ECO's own goals (`signoff/lough_pmx_channel_mask.toml`) and figures:
 
