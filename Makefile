@@ -25,6 +25,11 @@ RELEASE_STEPS := $(if $(RELEASE_SETTINGS),$(sort $(wildcard $(dir $(RELEASE_SETT
 GRADE := $(if $(CORE_PERIOD), CORE_PERIOD=$(CORE_PERIOD) PAT_PERIOD=$(PAT_PERIOD))
 export RELEASE_SETTINGS CORE_PERIOD PAT_PERIOD
 
+# Order of the register read drivers in the 150 MHz grade's placement
+# (flow/speed_150/drivers.tcl); each release of that grade names its own.
+READ_DRIVER_ORDER ?=
+export READ_DRIVER_ORDER
+
 OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
@@ -106,7 +111,7 @@ $(FLOW_DIR)/3_1_gpl.odb: $(STAMPS)/gpl
 
 # Repair and detailed placement
 $(STAMPS)/place: flow/place.tcl flow/picture.py $(RELEASE_STEPS) $(STAGE_COMMON) $(CONSTRAINTS) $(FLOW_DIR)/3_1_gpl.odb FORCE
-	$(call stamp,place THREADS=$(THREADS)$(GRADE))
+	$(call stamp,place THREADS=$(THREADS)$(GRADE)$(if $(READ_DRIVER_ORDER), READ_DRIVER_ORDER=$(READ_DRIVER_ORDER)))
 
 $(FLOW_DIR)/3_2_place.odb: $(STAMPS)/place
 	$(call run_stage,flow/place.tcl)

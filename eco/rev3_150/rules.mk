@@ -21,10 +21,11 @@ REV3_PATCHES := $(sort $(wildcard eco/metal_150/*.patch)) $(sort $(wildcard $(RE
 # The layout takes release 2.0's settings and steps, and release 2.2's own
 # copy of the constraints. The hold stages name constraints/func.sdc
 # themselves, which differs from the copy only in the bound of bist_en,
-# whose hold is not checked in either.
+# whose hold is not checked in either. The register read drivers are made
+# in the order of run rev3_second, whose build was signed off.
 REV3_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REV3_FLOW) NETLIST=$(REV3_SYNTH) SDC=$(REV3_SDC) \
   THREADS=$(REV3_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332 \
-  FINISH_INPUT=6_1_patch
+  FINISH_INPUT=6_1_patch READ_DRIVER_ORDER="4 2 0 6 7 5 3 1"
 
 # Stage of release 2.2 between the ECO and the final database
 # The ECO leaves out hold into clk_half and edge_clk, and the stricter

@@ -6,10 +6,29 @@
 # three sg13g2_buf_1 that took 2.96 ns of the register read path (run
 # route_eco_upsize). Each address register now feeds a buffer beside the
 # register block's own loads, and repair buffers the SRAM fan-out apart.
+# The order in which the buffers are made sets their names and their place
+# in the database, and so the rest of the layout. The step once took the
+# registers in the sorted text of their handles, which are memory addresses
+# and differ from run to run: a build of release 2.0 from an empty folder
+# then gave another final netlist. Each release's make rules now name the
+# order of its signed-off build in READ_DRIVER_ORDER, as address bits.
+if {![info exists ::env(READ_DRIVER_ORDER)] || $::env(READ_DRIVER_ORDER) eq ""} {
+  utl::error FLW 156 "READ_DRIVER_ORDER is not set: the release's make rules name the order of the register read drivers"
+}
+set read_driver_order $::env(READ_DRIVER_ORDER)
+set registers [dict create]
+foreach register [get_cells u_core.u_regs.address*] {
+  dict set registers [get_full_name $register] $register
+}
+set named [lmap bit $read_driver_order {format {u_core.u_regs.address[%s]} $bit}]
+if {[lsort [dict keys $registers]] ne [lsort $named] || [llength [lsort -unique $named]] != [llength $named]} {
+  utl::error FLW 155 "The read driver order $read_driver_order names [join $named {, }], and the registers are [join [lsort [dict keys $registers]] {, }]"
+}
+puts "read driver order: $read_driver_order"
 set block [ord::get_db_block]
 set split 0
-foreach register [lsort -dictionary [get_cells u_core.u_regs.address*]] {
-  set name [get_full_name $register]
+foreach name $named {
+  set register [dict get $registers $name]
   set q [[sta::sta_to_db_inst $register] findITerm Q]
   set net [$q getNet]
   if {$net eq "NULL"} {

@@ -9,8 +9,11 @@ SPEED_SETTINGS := flow/speed_150/settings.tcl
 SPEED_DESIGN := flow/speed_150/design.json
 
 # Settings of every make session on release 2.0's layout
+# The register read drivers are made in the order of run signoff_full,
+# whose build was signed off.
 SPEED_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPEED_FLOW) NETLIST=$(SPEED_SYNTH) \
-  THREADS=$(SPEED_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332
+  THREADS=$(SPEED_THREADS) RELEASE_SETTINGS=$(SPEED_SETTINGS) CORE_PERIOD=6.666 PAT_PERIOD=13.332 \
+  READ_DRIVER_ORDER="6 4 2 0 7 5 3 1"
 
 .PHONY: speed-sources speed-synth speed-place speed-layout speed-gds
 
