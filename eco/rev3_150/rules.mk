@@ -109,8 +109,12 @@ REV3_SIGNOFF = $(REV3_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150_rev3.toml \
 
 .PHONY: signoff-lough_pmx_150_rev3 rev3-steps rev3-handoff test-rev3
 
+# Release 2.2 must be the design that was signed off
 signoff-lough_pmx_150_rev3: speed-gds rev3-gds
-	$(REV3_SIGNOFF) signoff-steps
+	@status=0; \
+	scripts/check_release_hashes --release 2.2 $(REV3_FLOW) || status=1; \
+	$(REV3_SIGNOFF) signoff-steps || status=1; \
+	exit $$status
 
 # Sign-off steps alone, on a release 2.2 database that is already built
 rev3-steps:
