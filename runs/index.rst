@@ -55,6 +55,7 @@ rev3_first              global      -0.974    (none)    (none)    0         (non
 rev3_build              sign-off    +0.015    (none)    +0.064    0         0       427,240
 rev3_second             sign-off    +0.254    0.00      +0.085    0         0       427,975
 signoff_rev3            sign-off    +0.254    0.00      +0.085    0         0       427,975
+signoff_order           sign-off    +0.254    0.00      +0.085    0         0       427,975
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -106,6 +107,9 @@ synthesis. ``rev3_tests`` ran sign-off's bench on the RTL before and after
 each mend. ``rev3_first`` was stopped in the detailed route, and its slack
 is that of its global route. The folder of ``rev3_build`` was lost before
 its TNS was read; its other figures were read from its reports at the time.
-The row of ``signoff_rev3`` gives release 2.2's figures.
+The rows of ``signoff_rev3`` and ``signoff_order`` give release 2.2's
+figures. ``signoff_order`` built all four releases from an empty folder
+and found that releases 2.0 and 2.2 did not repeat their signed-off
+databases until the order of a placement step was fixed.
 The hold slack of ``rev3_build`` passed while its recovery failed (-0.916
 ns), which the Hold column does not show.

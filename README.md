@@ -37,7 +37,7 @@ Release 2.0 is signed off with `signoff/lough_pmx_150.toml`, which takes the spe
 
 Release 2.1 is the metal-only ECO of `eco/metal_150/` on release 2.0's final database, signed off with `signoff/lough_pmx_150_metal.toml`. That configuration takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.1's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order, outline, clock tree and base layers, with TopMetal1 and TopMetal2 held; its goals are no cell added, moved, removed or resized. Run `metal_eco` built release 2.1 on release 2.0's final database of `signoff_clean` with `make metal-gds` and signed it off with `make metal-steps SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter deck and the front-end comparison included (`runs/metal_eco.rst`). Run `signoff_metal` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder for all four releases: releases 1.0 and 2.0 equalled their recorded hashes, release 2.1's final DEF and netlist equalled those of `metal_eco` byte for byte, and every release ended SIGNOFF PASS with its scripts passing, in 152 minutes (`runs/signoff_metal.rst`). `signoff/pending` was empty at that commit. Release 2.1's release run, `signoff run signoff/lough_pmx_150_metal.toml --release` in its own `--out` on the database of `metal_eco`, ends SIGNOFF PASS with 31 checks, `record` included. `make metal-handoff HANDOFF_RUN=metal_eco` wrote release 2.1's hand-off views, `scripts/compare_models` passed on all 165 arcs at each corner, and its pinout equals release 1.0's.
 
-Release 2.2 is laid out again from synthesis and signed off with `signoff/lough_pmx_150_rev3.toml`, which takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.2's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order and outline. Run `rev3_second` built it with `make rev3-gds` and signed it off with `make signoff-lough_pmx_150_rev3 SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter antenna deck and the bound of `bist_en` (slack +1.715 ns at the slow corner on sign-off's extraction) included (`runs/rev3_second.rst`). Run `signoff_rev3` was then one `make signoff` in the same folder, with every database built and no stage run again: releases 1.0 and 2.0 equalled their recorded hashes, and releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing, `record` included, in 56 minutes (`runs/signoff_rev3.rst`). No `make signoff` from an empty folder has been run since release 2.2 was added. `signoff/pending` is empty. Release 2.2's release run, `signoff run signoff/lough_pmx_150_rev3.toml --release` in its own `--out` on the database of `rev3_second`, ends SIGNOFF PASS with 31 checks, `record` included. The first full layout of release 2.2 (run `rev3_build`) missed recovery from `rst_n` by 0.916 ns, a capture simulation with the slow SDF and the stricter antenna deck on 8 SRAM inputs (`runs/rev3_build.rst`). `make rev3-handoff HANDOFF_RUN=rev3_second` wrote release 2.2's hand-off views, `scripts/compare_models` passed on all 167 arcs at each corner, now with the release's own constraints, and its pinout equals release 1.0's.
+Release 2.2 is laid out again from synthesis and signed off with `signoff/lough_pmx_150_rev3.toml`, which takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.2's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order and outline. Run `rev3_second` built it with `make rev3-gds` and signed it off with `make signoff-lough_pmx_150_rev3 SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter antenna deck and the bound of `bist_en` (slack +1.715 ns at the slow corner on sign-off's extraction) included (`runs/rev3_second.rst`). Run `signoff_rev3` was then one `make signoff` in the same folder, with every database built: no stage ran again but release 1.1's ECO steps up to its ECO database, which came out the same, so its final database was not written again (`runs/signoff_order.rst` gives the cause); releases 1.0 and 2.0 equalled their recorded hashes, and releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing, `record` included, in 56 minutes (`runs/signoff_rev3.rst`). Run `signoff_order` was the first `make signoff` from an empty folder since then. At commit 36e7247, release 2.0's final DEF and netlist differed from its recorded hashes, and release 2.2's from those of `rev3_second`, because release 2.0's step before repair made the register read buffers in an order that changed from run to run. From commit 1e83484 each release's make rules name that order (`READ_DRIVER_ORDER`), and in the same folder both releases were then built again byte for byte as signed off, their GDS equal but for the dates that it records; releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing (`runs/signoff_order.rst`). A build of release 2.0 or 2.2 at an earlier commit may not repeat its signed-off database. `signoff/pending` is empty. Release 2.2's release run, `signoff run signoff/lough_pmx_150_rev3.toml --release` in its own `--out` on the database of `rev3_second`, ends SIGNOFF PASS with 31 checks, `record` included. The first full layout of release 2.2 (run `rev3_build`) missed recovery from `rst_n` by 0.916 ns, a capture simulation with the slow SDF and the stricter antenna deck on 8 SRAM inputs (`runs/rev3_build.rst`). `make rev3-handoff HANDOFF_RUN=rev3_second` wrote release 2.2's hand-off views, `scripts/compare_models` passed on all 167 arcs at each corner, now with the release's own constraints, and its pinout equals release 1.0's.
 
 The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on release 2.1's or on release 2.2's. `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill. On releases 1.0 and 2.0 the deck's figures stay a listed weakness with their run.
 
@@ -106,17 +106,17 @@ The test command is
 
 which runs the model's cases, the latency check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan and scan rules of `scripts/check_floorplan.py`, then release 1.1's model cases and `signoff run --only lock,design,bench` on its configuration, and then release 2.0's `signoff run --only lock,design,bench` (the bench at 150 MHz), its flow through detailed placement with the spare cells, `signoff run --early` on that database and the floorplan check with release 2.0's settings, and last release 2.2's patched sources, its model cases, `scripts/check_bist_en_bound` on its synthesized netlist, `signoff run --only lock,design,bench` on its configuration, its flow through detailed placement, `signoff run --early` on that database and the floorplan check. It ends with a line of passed and failed steps. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds and signs off releases 1.0, 1.1, 2.0 and 2.2. Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `route_eco_upsize` in `signoff/release_1.0.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the full hashes of run `signoff_clean` in `signoff/release_2.0.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Release 2.2 adds the stricter antenna deck on its GDS and `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
+`make signoff` builds and signs off releases 1.0, 1.1, 2.0 and 2.2. Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `route_eco_upsize` in `signoff/release_1.0.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the full hashes of run `signoff_clean` in `signoff/release_2.0.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with, and compares release 2.2's final DEF and netlist with the hashes of run `rev3_second` in `signoff/release_2.2.sha256`. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Release 2.2 adds the stricter antenna deck on its GDS and `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
 
-Build times were measured on this project's 15-core machine with other jobs running beside them. Run `rev3_second` built releases 1.0, 1.1 and 2.0 from an empty folder (`make -k -j 2 signoff-1.x signoff-lough_pmx_150`) with release 2.2's layout beside them, 22 threads on 15 cores: the GDS of releases 1.0 and 2.0 was written at 74 and 87 minutes, release 2.2 reached its ECO's database 82 minutes after its own start, and releases 1.0, 2.0 and 1.1 had ended their sign-offs and scripts at 130 minutes. Release 2.2's stage after the ECO takes about 9 minutes, its final database and GDS 3, and its sign-off with the project's scripts about 40. Run `signoff_rev3`, `make signoff` on built databases, took 56 minutes. Run `signoff_metal`, one `make signoff` from an empty folder for all four releases, took 152 minutes: the GDS of releases 1.0, 2.0, 2.1 and 1.1 was written at 91, 102, 113 and 131 minutes, their sign-offs ended at 105, 118, 129 and 144 minutes, and release 1.1's scripts ended the run. Run `signoff_full`, the same for three releases, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
+Build times were measured on this project's 15-core machine with other jobs running beside them. Run `rev3_second` built releases 1.0, 1.1 and 2.0 from an empty folder (`make -k -j 2 signoff-1.x signoff-lough_pmx_150`) with release 2.2's layout beside them, 22 threads on 15 cores: the GDS of releases 1.0 and 2.0 was written at 74 and 87 minutes, release 2.2 reached its ECO's database 82 minutes after its own start, and releases 1.0, 2.0 and 1.1 had ended their sign-offs and scripts at 130 minutes. Release 2.2's stage after the ECO takes about 9 minutes, its final database and GDS 3, and its sign-off with the project's scripts about 40. Run `signoff_rev3`, `make signoff` on built databases, took 56 minutes. Run `signoff_order`, `make signoff` from an empty folder, wrote the GDS of releases 1.0, 2.2 and 2.0 at 75, 98 and 100 minutes before it was stopped on release 2.0's hash miss; its second part, in the same folder after the mend, built releases 2.0 and 2.2 again from placement to GDS in 83 and 92 minutes, with release 1.1's ECO beside them, and ended every sign-off and script at 128 minutes. Run `signoff_metal`, one `make signoff` from an empty folder for all four releases, took 152 minutes: the GDS of releases 1.0, 2.0, 2.1 and 1.1 was written at 91, 102, 113 and 131 minutes, their sign-offs ended at 105, 118, 129 and 144 minutes, and release 1.1's scripts ended the run. Run `signoff_full`, the same for three releases, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
 
 Release 1.0's flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes in a func and a shift session, then antenna repair on new global routes, a new detailed route, and upsizing of the drivers that its extraction shows overloaded) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-capture`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff` and compares the timing models with the netlist, as the integration notes describe. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count and is part of each stage's inputs.
 
 Release 1.1 is built under `build/channel_mask`. `make eco-sources` copies the sources there and applies the patches of `eco/channel_mask/`, `make eco-synth` synthesizes the patched RTL with release 1.0's script, `make eco-layout` runs `eco/channel_mask/eco.tcl` on `build/flow/6_final.odb` (the patch with slew, capacitance and setup repair, six hold sessions of one corner and mode each, and the detailed route of the changed nets), and `make eco-gds` finishes, streams and fills it as release 1.0 does. Its hand-off views are written by `make handoff FLOW_DIR=build/channel_mask/flow SIGNOFF_DIR=build/signoff/lough_pmx_channel_mask HANDOFF_DIR=build/handoff_channel_mask HANDOFF_RUN=name`.
 
-Release 2.0 is built under `build/speed_150` from the settings in `flow/speed_150/` and release 1.0's stage scripts. `make speed-sources` copies release 1.1's patched sources there and writes the bench scenarios again with their clock at 6.666 ns, `make speed-synth` synthesizes them, and `make speed-place`, `make speed-layout` and `make speed-gds` run release 1.0's stages with release 2.0's core, periods and steps: the read-multiplexer drivers and the reset-logic branch before repair (`flow/speed_150/drivers.tcl`) and the spare clusters after detailed placement (`flow/speed_150/spares.tcl`). `make speed-handoff HANDOFF_RUN=name` writes its hand-off views into `build/handoff_150`, `make speed-spares HANDOFF_RUN=name` writes the spare table `doc/spares.rst`, and `make speed-picture` draws release 2.0's picture into `build/speed_150/flow/reports/6_final_spares.png`, of which `doc/images/lough_pmx_150_spares.png` is a copy.
+Release 2.0 is built under `build/speed_150` from the settings in `flow/speed_150/` and release 1.0's stage scripts. `make speed-sources` copies release 1.1's patched sources there and writes the bench scenarios again with their clock at 6.666 ns, `make speed-synth` synthesizes them, and `make speed-place`, `make speed-layout` and `make speed-gds` run release 1.0's stages with release 2.0's core, periods and steps: the read-multiplexer drivers and the reset-logic branch before repair (`flow/speed_150/drivers.tcl`, which makes the read drivers in the order of address bits that `READ_DRIVER_ORDER` gives, set by each release's make rules to the order of its signed-off build) and the spare clusters after detailed placement (`flow/speed_150/spares.tcl`). `make speed-handoff HANDOFF_RUN=name` writes its hand-off views into `build/handoff_150`, `make speed-spares HANDOFF_RUN=name` writes the spare table `doc/spares.rst`, and `make speed-picture` draws release 2.0's picture into `build/speed_150/flow/reports/6_final_spares.png`, of which `doc/images/lough_pmx_150_spares.png` is a copy.
 
-Release 2.2 is built under `build/rev3_150` from release 2.0's settings and release 1.0's stage scripts. `make rev3-sources` copies release 2.0's sources there, applies the patches of `eco/metal_150/` and then those of `eco/rev3_150/`, and writes the bench scenarios at 6.666 ns. `make rev3-synth` synthesizes them, and `make rev3-place`, `make rev3-layout` and `make rev3-gds` run release 2.0's stages on them, with release 2.2's copy of the constraints. Between the ECO and the final database, `eco/rev3_150/patch.tcl` (`make rev3-patch`) repairs hold into `clk_half` and `edge_clk` on the extracted routes with the fast corner alone, adds jumpers at the SRAM inputs whose flow ratio and the SRAM's own ratio together pass 200, and at any net that the flow's check then marks, and routes the changes. `make rev3-timing` reports every mode at each corner, `make rev3-steps` runs its sign-off steps on a built database, `make rev3-handoff HANDOFF_RUN=name` writes its hand-off views into `build/handoff_152`, `make rev3-spares HANDOFF_RUN=name` writes the spare table `doc/spares_152.rst`, and `make rev3-picture` draws the picture above into `build/rev3_150/flow/reports/6_final_spares.png`, of which `doc/images/lough_pmx_150_rev3.png` is a copy.
+Release 2.2 is built under `build/rev3_150` from release 2.0's settings and release 1.0's stage scripts. `make rev3-sources` copies release 2.0's sources there, applies the patches of `eco/metal_150/` and then those of `eco/rev3_150/`, and writes the bench scenarios at 6.666 ns. `make rev3-synth` synthesizes them, and `make rev3-place`, `make rev3-layout` and `make rev3-gds` run release 2.0's stages on them, with release 2.2's copy of the constraints and the read-driver order of run `rev3_second`. Between the ECO and the final database, `eco/rev3_150/patch.tcl` (`make rev3-patch`) repairs hold into `clk_half` and `edge_clk` on the extracted routes with the fast corner alone, adds jumpers at the SRAM inputs whose flow ratio and the SRAM's own ratio together pass 200, and at any net that the flow's check then marks, and routes the changes. `make rev3-timing` reports every mode at each corner, `make rev3-steps` runs its sign-off steps on a built database, `make rev3-handoff HANDOFF_RUN=name` writes its hand-off views into `build/handoff_152`, `make rev3-spares HANDOFF_RUN=name` writes the spare table `doc/spares_152.rst`, and `make rev3-picture` draws the picture above into `build/rev3_150/flow/reports/6_final_spares.png`, of which `doc/images/lough_pmx_150_rev3.png` is a copy.
 
 | Folder | Contents |
 |---|---|
