@@ -72,11 +72,14 @@ changed, and every later stage ran; their floorplans and global placements
 were those of the first part, which no change touched. Release 1.1's ECO
 ran again from its first step. Release 1.0 ran no stage again.
 
-The placed, clock-tree, routed and ECO databases of both releases
-were byte for byte those of the signed-off builds. The one exception was
-the global-route database, where 1,583 bytes differed, while the DEF and
-netlist written from it were the same. The final DEF and
-netlist of each equal the signed-off ones::
+The placed and clock-tree databases of both releases were byte for byte
+those of the signed-off builds, and so was every database from the
+detailed route on (``5_6_route``, the ECO's, release 2.2's patch stage and
+``6_final``). The global-route database and the four hold databases built
+on it differed in the same bytes, 1,583 in release 2.0 and 1,663 in release
+2.2; the DEF and netlist written from release 2.0's global-route database
+were the same as those of the signed-off build (not compared for release
+2.2). The final DEF and netlist of each equal the signed-off ones::
 
    check_release_hashes: PASS: 2 files equal release 2.0's
    check_release_hashes: PASS: 2 files equal release 2.2's
