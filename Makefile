@@ -165,12 +165,13 @@ test-eco: eco-sources
 	  --out build/signoff/channel_mask_sources -j $(THREADS)
 
 # Stages after placement
-.PHONY: cts grt hold route eco gds timing
+.PHONY: cts grt hold route eco antennas gds timing
 cts: $(FLOW_DIR)/4_1_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 hold: $(FLOW_DIR)/5_5_hold_shift_fast.odb
 route: $(FLOW_DIR)/5_6_route.odb
 eco: $(FLOW_DIR)/6_1_eco.odb
+antennas: $(FLOW_DIR)/6_1_antennas.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # Typical and fast views that the corner analysis reads
@@ -265,10 +266,21 @@ timing:
 	done
 	@cat $(REPORTS)/timing_summary.rpt
 
+# SRAM input antennas on the routed database
+# The stricter antenna deck counts the metal inside the SRAMs, which the
+# flow's check does not, so the SRAM inputs that come near its limit are
+# lifted onto jumpers and routed again.
+$(STAMPS)/antennas: flow/antennas.tcl flow/jumpers.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_1_eco.odb FORCE
+	$(call stamp,antennas THREADS=$(THREADS)$(GRADE))
+
+$(FLOW_DIR)/6_1_antennas.odb: $(STAMPS)/antennas
+	$(call run_stage,flow/antennas.tcl)
+
 # Final database
-# A release may put a stage of its own between the ECO and the final
-# database, and names that stage's database in FINISH_INPUT.
-FINISH_INPUT ?= 6_1_eco
+# The final database is made from the antenna stage's. A release may put a
+# stage of its own between the ECO and the final database instead, and
+# names that stage's database in FINISH_INPUT.
+FINISH_INPUT ?= 6_1_antennas
 $(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish THREADS=$(THREADS)$(GRADE))
 
@@ -439,11 +451,16 @@ signoff-1.x: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory signoff-lough_pmx_channel_mask || status=1; \
 	exit $$status
 
+# The stricter antenna deck on a release's GDS, with the metal inside the SRAMs
+# $(1) flow folder, $(2) the deck's build folder
+antenna_deck = "scripts/check_antenna_deck $(1)/6_final.gds build/antenna_deck/$(2) --def $(1)/6_final.def --threads 4"
+
 # Release 1.0 must be the design that was signed off
 signoff-lough_pmx: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
 	scripts/check_release_hashes $(FLOW_DIR) || status=1; \
-	$(MAKE) --no-print-directory signoff-steps || status=1; \
+	$(MAKE) --no-print-directory signoff-steps \
+	  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(FLOW_DIR),lough_pmx)' || status=1; \
 	exit $$status
 
 # Steps of one design's sign-off, on a database that is already built

@@ -206,3 +206,75 @@ proc route_with_jumpers {output} {
     utl::error FLW 710 "$antenna_nets nets break an antenna rule, see $::report_dir/${output}_antennas_$round.rpt"
   }
 }
+
+# Read each SRAM input's own cumulative ratio from the SRAM's LEF
+# The metal inside the SRAM adds this ratio to the route's in the stricter
+# antenna deck, and the flow's check does not count it.
+proc sram_own_ratios {} {
+  set file [open $::sram_lef]
+  set pin {}
+  set own_ratio {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio] && $pin ne {}} {
+      if {![dict exists $own_ratio $pin] || $ratio > [dict get $own_ratio $pin]} {
+        dict set own_ratio $pin $ratio
+      }
+    }
+  }
+  close $file
+  if {[dict size $own_ratio] == 0} {
+    utl::error FLW 720 "$::sram_lef gives no ANTENNAMAXAREACAR"
+  }
+  return $own_ratio
+}
+
+# Find the SRAM inputs whose route and own ratio together pass a limit
+# A net of several SRAM inputs, such as a tie, takes the largest own ratio.
+# The result gives each such net, its SRAM input pins and its figures. The
+# worst sum over every SRAM input net is left in ::sram_worst.
+proc sram_inputs_over {limit output} {
+  set own_ratio [sram_own_ratios]
+  set scratch $::report_dir/${output}_net.rpt
+  set checked 0
+  set over {}
+  set ::sram_worst {0 {}}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::sram_master && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set own 0
+    foreach iterm $pins {
+      set name [[$iterm getMTerm] getName]
+      if {[dict exists $own_ratio $name]} {
+        set own [expr {max($own, [dict get $own_ratio $name])}]
+      }
+    }
+    check_antennas -net [$net getName] -verbose -report_file $scratch
+    set route [worst_ratio $scratch]
+    incr checked
+    if {$route + $own > [lindex $::sram_worst 0]} {
+      set ::sram_worst [list [expr {$route + $own}] [$net getName]]
+    }
+    if {$route + $own > $limit} {
+      lappend over $net $pins [format "route %.1f and SRAM %.1f" $route $own]
+    }
+  }
+  file delete $scratch
+  set line "SRAM input nets checked $checked, over $limit with the SRAM's own ratio [expr {[llength $over] / 3}]"
+  append line [format ", worst %.1f (%s)" {*}$::sram_worst]
+  set file [open $::report a]
+  puts $file $line
+  close $file
+  puts "jumpers: $line"
+  return $over
+}

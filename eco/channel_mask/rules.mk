@@ -71,7 +71,8 @@ $(ECO_FLOW)/views/%.lib: $(KIT)/lib/%.lib
 signoff-lough_pmx_channel_mask: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(ECO_SYNTH)
 	$(MAKE) --no-print-directory signoff-steps FLOW_DIR=$(ECO_FLOW) \
 	  SIGNOFF_CONFIG=signoff/lough_pmx_channel_mask.toml \
-	  SIGNOFF_DIR=build/signoff/lough_pmx_channel_mask SIM_SCRIPTS=$(ECO_SRC)/scripts
+	  SIGNOFF_DIR=build/signoff/lough_pmx_channel_mask SIM_SCRIPTS=$(ECO_SRC)/scripts \
+	  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(ECO_FLOW),channel_mask)'
 
 # Patch, repair and route release 1.1 on release 1.0's database
 # One session a step: the patch with slew, capacitance and setup repair, hold
@@ -121,13 +122,21 @@ $(ECO_STAMPS)/route: $(ECO_COMMON) $(ECO_SPEF) $(ECO_FLOW)/6_1_eco_shift_fast.od
 $(ECO_FLOW)/6_1_eco.odb: $(ECO_STAMPS)/route
 	$(call eco_session,route)
 
+# SRAM input antennas on the ECO's routes, as in release 1.0's flow
+$(ECO_STAMPS)/antennas: flow/antennas.tcl flow/jumpers.tcl $(STAGE_COMMON) $(ECO_FLOW)/6_1_eco.odb FORCE
+	$(call eco_stamp,antennas THREADS=$(THREADS))
+
+$(ECO_FLOW)/6_1_antennas.odb: $(ECO_STAMPS)/antennas
+	@echo "make: running flow/antennas.tcl in $(ECO_FLOW)"
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(ECO_FLOW)/logs/6_1_antennas.log flow/antennas.tcl
+
 # Final database, netlist and GDS of release 1.1
-$(ECO_STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(ECO_VIEWS) $(ECO_FLOW)/6_1_eco.odb FORCE
+$(ECO_STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(ECO_VIEWS) $(ECO_FLOW)/6_1_antennas.odb FORCE
 	$(call eco_stamp,finish THREADS=$(THREADS))
 
 $(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/finish
 	@echo "make: running flow/finish.tcl in $(ECO_FLOW)"
-	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(ECO_FLOW)/logs/6_final.log flow/finish.tcl
+	FLOW_DIR=$(ECO_FLOW) FINISH_INPUT=6_1_antennas $(OPENROAD) -log $(ECO_FLOW)/logs/6_final.log flow/finish.tcl
 
 $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb
 

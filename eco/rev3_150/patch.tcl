@@ -90,62 +90,8 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Read each SRAM input's own cumulative ratio from the SRAM's LEF
-# The metal inside the SRAM adds this ratio to the route's in the stricter
-# antenna deck, and the flow's check does not count it.
-set file [open $sram_lef]
-set pin {}
-set own_ratio {}
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-  } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio] && $pin ne {}} {
-    if {![dict exists $own_ratio $pin] || $ratio > [dict get $own_ratio $pin]} {
-      dict set own_ratio $pin $ratio
-    }
-  }
-}
-close $file
-if {[dict size $own_ratio] == 0} {
-  utl::error FLW 720 "$sram_lef gives no ANTENNAMAXAREACAR"
-}
-
 # Find the SRAM inputs whose route and own ratio together pass 200
-# A net of several SRAM inputs, such as a tie, takes the largest own ratio.
-set scratch $report_dir/${output}_net.rpt
-set checked 0
-set over {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $sram_master && [$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  set own 0
-  foreach iterm $pins {
-    set name [[$iterm getMTerm] getName]
-    if {[dict exists $own_ratio $name]} {
-      set own [expr {max($own, [dict get $own_ratio $name])}]
-    }
-  }
-  check_antennas -net [$net getName] -verbose -report_file $scratch
-  set route [worst_ratio $scratch]
-  incr checked
-  if {$route + $own > 200} {
-    lappend over $net $pins [format "route %.1f and SRAM %.1f" $route $own]
-  }
-}
-file delete $scratch
-set file [open $report a]
-puts $file "SRAM input nets checked $checked, over 200 with the SRAM's own ratio [expr {[llength $over] / 3}]"
-close $file
-puts "patch: $checked SRAM input nets checked, [expr {[llength $over] / 3}] over 200"
+set over [sram_inputs_over 200 $output]
 
 # Lift the routes of those nets off their SRAM pins
 # The nets keep their global routes, and only the guides at the pins move.
