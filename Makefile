@@ -458,7 +458,7 @@ antenna_deck = "scripts/check_antenna_deck $(1)/6_final.gds build/antenna_deck/$
 # Release 1.0 must be the design that was signed off
 signoff-lough_pmx: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
-	scripts/check_release_hashes $(FLOW_DIR) || status=1; \
+	scripts/check_release_hashes --release 1.0.2 $(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory signoff-steps \
 	  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(FLOW_DIR),lough_pmx)' || status=1; \
 	exit $$status

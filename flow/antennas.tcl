@@ -7,7 +7,9 @@
 # every SRAM input whose two ratios together pass sram_antenna_aim off its
 # pin onto a jumper, routes those nets again in detail and checks every SRAM
 # input again on the new routes. It adds, moves and removes no cell, so only
-# the metal and vias of the jumpered nets change.
+# metal and vias change: those of the jumpered nets, and those of the nets
+# near them that the detailed router takes up and routes again, clock nets
+# among them.
 
 source flow/settings.tcl
 source flow/common.tcl

@@ -1080,63 +1080,175 @@ puts $file "Added cells $total"
 close $file
 puts "eco: $total cells added"
 
-# Take the clock trunks' rules off while the router runs
-# The router reads a kept wire's tapered ends at the rule's spacing. On
-# release 1.0's database that gave 214 spacing markers at the clock trunks'
-# pins, and it routed all 94 trunk nets and 63 neighbours again. The rules
-# keep the default width, so the kept wires read back as drawn, and they go
-# back on once the routing is done.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-puts "eco: [expr {[llength $rules] / 2}] nets route without their rule"
-
-# Route the nets without wires in detail
+# Route the nets without wires in detail, write the database and report it
+# The clock trunks' rules come off while the router runs. The router reads
+# a kept wire's tapered ends at the rule's spacing. On release 1.0's
+# database that gave 214 spacing markers at the clock trunks' pins, and it
+# routed all 94 trunk nets and 63 neighbours again. The rules keep the
+# default width, so the kept wires read back as drawn, and they go back on
+# once the routing is done.
 # The router reads every kept wire and routes only the changed nets in its
 # first passes. Antennas on the new nets are repaired in up to three rounds.
-set drc $report_dir/${output}_drc.rpt
-detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  set handle [open $flow_dir/6_1_eco_fillers_round.txt w]
+proc route_and_report {output} {
+  set block [ord::get_db_block]
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: [expr {[llength $rules] / 2}] nets route without their rule"
+  set drc $::report_dir/${output}_drc.rpt
+  detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    set handle [open $::flow_dir/6_1_eco_fillers_round.txt w]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      }
+    }
+    close $handle
+    set nets_before [note_nets]
+    remove_fillers
+    repair_antennas sg13g2_antennanp
+    legalize_new
+    lassign [refill $::flow_dir/6_1_eco_fillers_round.txt] restored round_dropped
+    clear_changed_wires $nets_before
+    detailed_route -output_drc $drc -verbose 1
+    incr rounds
+    puts "eco: antenna round $rounds removed [llength $round_dropped] more fillers"
+  }
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  set remaining [check_antennas -report_file $::report_dir/${output}_antennas.rpt]
+  set file [open $::report a]
+  puts $file "Antenna nets after $rounds rounds of repair $remaining"
+  close $file
+  if {$remaining > 0} {
+    utl::warn FLW 104 "$remaining nets still break an antenna rule, see $::report_dir/${output}_antennas.rpt"
+  }
+  write_stage $output
+
+  # Report timing on the extracted routes
+  extract_corners $::flow_dir/$output.spef
+  report_corner_slack $::report "Extracted after the ECO"
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    > $::report_dir/${output}_setup.rpt
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/${output}_electrical.rpt
+  check_constraints $::report_dir/${output}_check_setup.rpt
+  check_route_markers $output
+}
+route_and_report $output
+
+# Buffer the new loads of nets that the extracted routes overload
+# The patch repairs slew and capacitance on the new nets from placement
+# estimates and leaves release 1.0's nets alone, so a new gate on a release
+# 1.0 net adds a branch whose length only the detailed route gives. On
+# release 1.0.2's routes the NOR of the band done flags added about 88 fF
+# to u_core.band_done[3], whose flip-flop reached 312.3 fF at sign-off
+# against 300 (run antenna_jumpers). Sign-off's slow corner takes 1.12 times
+# the extracted capacitance, so where a pin reaches 80% of its slew or
+# capacitance limit on the extraction and its net has loads that the ECO
+# added, a new buffer at the centre of those loads drives them. Release
+# 1.0's cells and their pins stay as they are, antenna diodes stay on their
+# nets, and the changed nets are routed again.
+set checks $report_dir/${output}_loads.rpt
+report_check_types -max_slew -max_capacitance -max_count 1000000 -digits 4 > $checks
+set handle [open $checks]
+set lines [split [read $handle] \n]
+close $handle
+set parsed 0
+set overloaded [dict create]
+foreach line $lines {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+    continue
+  }
+  incr parsed
+  if {[string match u_pad_*/pad $pin] || $limit <= 0 || $value <= 0.8 * $limit} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins [db_name $pin]]] getNet]
+  if {$net eq "NULL" || [dict exists $overloaded [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![dict exists $old_cells [$inst getName]]
+        && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 0} {
+    dict set overloaded [$net getName] [list $net $loads [format "%s %.1f%% of its limit" $pin [expr {100.0 * $value / $limit}]]]
+  }
+}
+if {$parsed == 0} {
+  utl::error FLW 108 "report_check_types gave no pin line in $checks"
+}
+set nets_before [note_nets]
+set buffered 0
+dict for {name entry} $overloaded {
+  lassign $entry net loads reason
+  set points {}
+  foreach iterm $loads {
+    lappend points [location [$iterm getInst]]
+  }
+  set buffer [add_cell sg13g2_buf_2 eco_load_buffer_$buffered [centre $points]]
+  set copy [add_net eco_load_net_$buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  hook $buffer A $net X $copy
+  set line "Load buffer eco_load_buffer_$buffered on $name for [llength $loads] new loads, $reason"
+  puts "eco: $line"
+  set file [open $report a]
+  puts $file $line
+  close $file
+  incr buffered
+}
+set file [open $report a]
+puts $file "Load buffers added $buffered"
+close $file
+if {$buffered > 0} {
+  set handle [open $flow_dir/6_1_eco_fillers_loads.txt w]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
       puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
   close $handle
-  set nets_before [note_nets]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
   remove_fillers
-  repair_antennas sg13g2_antennanp
   legalize_new
-  lassign [refill $flow_dir/6_1_eco_fillers_round.txt] restored round_dropped
-  clear_changed_wires $nets_before
-  detailed_route -output_drc $drc -verbose 1
-  incr rounds
-  puts "eco: antenna round $rounds removed [llength $round_dropped] more fillers"
-}
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-set remaining [check_antennas -report_file $report_dir/${output}_antennas.rpt]
-set file [open $report a]
-puts $file "Antenna nets after $rounds rounds of repair $remaining"
-close $file
-if {$remaining > 0} {
-  utl::warn FLW 104 "$remaining nets still break an antenna rule, see $report_dir/${output}_antennas.rpt"
-}
-write_stage $output
+  refill $flow_dir/6_1_eco_fillers_loads.txt
+  set cleared [clear_changed_wires $nets_before]
 
-# Report timing on the extracted routes
-extract_corners $flow_dir/$output.spef
-report_corner_slack $report "Extracted after the ECO"
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-  > $report_dir/${output}_setup.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${output}_electrical.rpt
-check_constraints $report_dir/${output}_check_setup.rpt
-check_route_markers $output
+  # A cell that the legalizer moved loses the wires of its nets too
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    puts "eco: $name moved from [dict get $places $name] to [$inst getLocation]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $cleared nets lose their wires for the load buffers"
+  route_and_report $output
+}
