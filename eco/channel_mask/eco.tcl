@@ -1171,7 +1171,18 @@ foreach line $lines {
   if {[string match u_pad_*/pad $pin] || $limit <= 0 || $value <= 0.8 * $limit} {
     continue
   }
-  set net [[sta::sta_to_db_pin [get_pins [db_name $pin]]] getNet]
+  # A chip port meets only its pad, which the ECO gives no load
+  if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name mterm_name]} {
+    if {[$block findBTerm $pin] eq "NULL"} {
+      utl::error FLW 109 "$checks names a pin $pin that is neither on a cell nor a port"
+    }
+    continue
+  }
+  set inst [$block findInst [db_name $inst_name]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $mterm_name]] eq "NULL"} {
+    utl::error FLW 110 "$checks names a pin $pin that the database does not hold"
+  }
+  set net [$iterm getNet]
   if {$net eq "NULL" || [dict exists $overloaded [$net getName]]} {
     continue
   }
