@@ -1203,6 +1203,7 @@ if {$parsed == 0} {
 }
 set nets_before [note_nets]
 set buffered 0
+global_route -start_incremental
 dict for {name entry} $overloaded {
   lassign $entry net loads reason
   set points {}
@@ -1261,5 +1262,10 @@ if {$buffered > 0} {
     }
   }
   puts "eco: $cleared nets lose their wires for the load buffers"
+
+  # The new nets need global routes, which the detailed router follows
+  route_without_overflow "Load buffers" -end_incremental
   route_and_report $output
+} else {
+  route_without_overflow "Load buffers" -end_incremental
 }
