@@ -380,6 +380,21 @@ Release 2.2's views are written by ``make rev3-handoff HANDOFF_RUN=name``
 into ``build/handoff_152`` from its final database and sign-off folder,
 with the constraints of release 2.2.
 
+Releases 1.0.2, 1.1.1 and 2.0.1
+===============================
+
+Releases 1.0.2, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with a
+jumper on every net into an SRAM input whose ratio in the stricter copy
+of the kit's antenna deck, with the metal inside the SRAM, came within 5 of
+the limit of 200. The card and its software see no change: pinout,
+supplies, clocks, registers and function are those of releases 1.0, 1.1
+and 2.0. Releases 1.0.2 and 2.0.1 change only metal and vias; their cells
+and netlists are those of releases 1.0 and 2.0. Release 1.1.1 is the
+channel-mask ECO made again on release 1.0.2, and where its routes load a
+net that it adds gates to, a buffer drives those gates. The hand-off views
+of these releases are written as for releases 1.0, 1.1 and 2.0, and the
+figures of this document are those of the runs they name.
+
 Test
 ====
 

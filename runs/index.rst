@@ -56,6 +56,7 @@ rev3_build              sign-off    +0.015    (none)    +0.064    0         0   
 rev3_second             sign-off    +0.254    0.00      +0.085    0         0       427,975
 signoff_rev3            sign-off    +0.254    0.00      +0.085    0         0       427,975
 signoff_order           sign-off    +0.254    0.00      +0.085    0         0       427,975
+antenna_jumpers         sign-off    +0.539    0.00      +0.039    0         0       409,779
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -113,3 +114,7 @@ and found that releases 2.0 and 2.2 did not repeat their signed-off
 databases until the order of a placement step was fixed.
 The hold slack of ``rev3_build`` passed while its recovery failed (-0.916
 ns), which the Hold column does not show.
+
+``antenna_jumpers`` built releases 1.0.2, 1.1.1 and 2.0.1, releases 1.0,
+1.1 and 2.0 with jumpers at the SRAM inputs that come near the stricter
+antenna deck's limit, and its row gives release 1.0.2's figures.

@@ -1,4 +1,4 @@
-# Lough-PMX release 2.0 sign-off: the 150 MHz grade
+# Lough-PMX release 2.0.1 sign-off: the 150 MHz grade
 include = "signoff/lough_pmx_150.limits.toml"
 design = "flow/speed_150/design.json"
 patience = 4

@@ -1,4 +1,4 @@
-# Lough-PMX release 1.1 sign-off: the channel-mask ECO on release 1.0
+# Lough-PMX release 1.1.1 sign-off: the channel-mask ECO on release 1.0.2
 include = "signoff/lough_pmx.limits.toml"
 design = "eco/channel_mask/design.json"
 patience = 4
@@ -11,8 +11,8 @@ synth = "build/channel_mask/synth/synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
-# Release 1.0's final database is the start
-# The ECO places its cells in free sites with every release 1.0 cell fixed.
+# Release 1.0.2's final database is the start
+# The ECO places its cells in free sites with every release 1.0.2 cell fixed.
 # It takes out the fillers under its new cells and antenna diodes, puts
 # every other filler back with its name and place, and fills the gaps with
 # new fillers (147 taken out and 78 added in run eco_mask_first). Sign-off
