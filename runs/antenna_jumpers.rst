@@ -3,7 +3,7 @@ Jumpers at the SRAM inputs, releases 1.0.2 to 2.0.1
 ===================================================
 
 This run built releases 1.0.2, 1.1.1 and 2.0.1, and release 2.2 again, in
-an empty build folder and signed them off. Releases 1.0.2 and 2.0.1 are
+an empty build folder and ran their sign-off. Releases 1.0.2 and 2.0.1 are
 releases 1.0 and 2.0 with the antenna stage ``flow/antennas.tcl`` between
 the ECO and the final database. Release 1.1.1 is release 1.1's
 channel-mask ECO made on release 1.0.2's final database, with the same
@@ -193,7 +193,9 @@ names, but traces them to no SRAM input. The flow's check passes the net,
 because it counts the driver, which the stricter deck counts only from the
 metal that joins it. The antenna stage looks only at SRAM inputs, so it
 did not see the gate. This is a miss of release 1.1.1, left as it is: no
-further build of release 1.1.1 was made.
+further build of release 1.1.1 was made. After the run the miss was
+entered in ``signoff/pending`` under
+``lough_pmx_channel_mask.check_antenna_deck``, with its figure and cause.
 
 What was not run
 ================

@@ -8,7 +8,7 @@ Release 2.0 is the 150 MHz grade, for pin cards that send 75 million vectors a s
 
 Release 2.1 is a metal-only revision of release 2.0 through its spare cells: `ID` reads revision 2, and a strobe collision in a slot that the mask turns off no longer sets `STATUS.collision`. It also repairs the three nets into SRAM inputs that the stricter antenna deck marked on release 2.0. Every base layer is release 2.0's.
 
-Releases 1.0.2, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with every SRAM input that comes within 5 of the stricter antenna deck's limit of 200 lifted onto a jumper, so that the metal inside the SRAMs and the route together stay under it (section Antennas at the SRAM inputs). Releases 1.0.2 and 2.0.1 change only metal and vias, and release 1.1.1 is release 1.1's ECO made again on release 1.0.2. On release 1.1.1 the stricter deck still marks one gate, the input of a buffer that its ECO adds, at 200.5, which is listed as a miss. `make signoff` builds and signs them off in place of releases 1.0, 1.1 and 2.0.
+Releases 1.0.2, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with every SRAM input that comes within 5 of the stricter antenna deck's limit of 200 lifted onto a jumper, so that the metal inside the SRAMs and the route together stay under it (section Antennas at the SRAM inputs). Releases 1.0.2 and 2.0.1 change only metal and vias, and release 1.1.1 is release 1.1's ECO made again on release 1.0.2. `make signoff` builds them and runs their sign-off in place of releases 1.0, 1.1 and 2.0, and the table of releases gives their verdicts.
 
 Release 2.2 is the 150 MHz grade laid out again from synthesis, with release 2.1's function and four faults mended: a datapath reset or BIST entry at a `clk_half` edge, a `FRAME_LENGTH` write in traffic, `rst_n` falling at an SRAM access, and the missing bound of `bist_en`. `ID` reads revision 3. Releases 1.0 to 2.1, releases 1.0.2, 1.1.1 and 2.0.1 among them, carry all four faults, and section Release 2.2 of the specification and of the interface document give their outcomes at the pins.
 
@@ -27,7 +27,7 @@ The picture is release 2.2's final database of run `rev3_second` (SRAMs green, s
 | 2.1 | 29b2b23 | `metal_eco`, `signoff_metal` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 | 2.2 | 20c2001 | `rev3_second`, `signoff_rev3` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 | 1.0.2 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (29 checks), and PASS with `--release` (30 checks) |
-| 1.1.1 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks); the project's stricter antenna deck fails on one gate at 200.5 against 200, a listed miss |
+| 1.1.1 | 25d2146 | `antenna_jumpers` | Not signed off while its row in `signoff/pending` stands: the project's stricter antenna deck marks the input of `eco_load_buffer_2` at 200.5 against 200, so its scripts end "9 passed, 1 failed"; SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 | 2.0.1 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 
 Release 1.0's RTL is locked. `make gds` and `make signoff` build release 1.0.2, whose stages up to the ECO are release 1.0's: in run `antenna_jumpers` the final DEF and netlist written from the ECO's database, before the antenna stage, equalled those of run `route_eco_upsize`. Release 1.0.1 changes only the hand-off and the records: the timing models give `edge_clk` from `clk`, `make handoff` compares every arc of the models with the netlist's timing (`scripts/compare_models`), and the integration notes give `edge_data` from the netlist, because the timing-model writer gives it no arc. Run `route_rebuild` built release 1.0 once from an empty folder with `make signoff THREADS=8`, and its final DEF and netlist are byte for byte those of `route_eco_upsize`, so every figure of the release 1.0 column below holds for it too (`runs/route_rebuild.rst`). Release 1.1 is the channel-mask ECO of `eco/channel_mask/`, signed off with `signoff/lough_pmx_channel_mask.toml` (`runs/eco_mask.rst`).
@@ -36,15 +36,15 @@ Release 2.2 replaces release 2.1 as the delivered 150 MHz grade, and `make signo
 
 The tags `v1.0`, `v1.0.1`, `v1.1`, `v2.0`, `v2.1`, `v2.2`, `v1.0.2`, `v1.1.1` and `v2.0.1` do not travel with the branch, so this table keeps each release's commit.
 
-Release 1.1 is signed off. Run `eco_mask` continued the folder of `route_rebuild` with one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at release 1.1's commit: no release 1.0 stage ran again, release 1.0 passed its sign-off and scripts again ("9 passed, 0 failed"), and release 1.1 was built on release 1.0's final database and ended SIGNOFF PASS with 30 checks and "9 passed, 0 failed". Its release run, `signoff run signoff/lough_pmx_channel_mask.toml --release` in its own `--out`, ends SIGNOFF PASS with 31 checks, `record` included. `signoff/pending` is empty. Sign-off's notes on both releases: the kit's extra DRC rules are not run for a release of over 10,000 cells, and the antenna check cannot judge the inputs of the output pads and bond pads, whose LEF gives no gate area. The hand-off views of each release were written by `make handoff` from its own final database (`HANDOFF_RUN=route_rebuild` and `eco_mask`), `scripts/compare_models` passed on both, and none of them is committed. Release 1.1's pinout equals release 1.0's.
+Release 1.1 is signed off. Run `eco_mask` continued the folder of `route_rebuild` with one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at release 1.1's commit: no release 1.0 stage ran again, release 1.0 passed its sign-off and scripts again ("9 passed, 0 failed"), and release 1.1 was built on release 1.0's final database and ended SIGNOFF PASS with 30 checks and "9 passed, 0 failed". Its release run, `signoff run signoff/lough_pmx_channel_mask.toml --release` in its own `--out`, ends SIGNOFF PASS with 31 checks, `record` included. `signoff/pending` was empty at that commit. Sign-off's notes on both releases: the kit's extra DRC rules are not run for a release of over 10,000 cells, and the antenna check cannot judge the inputs of the output pads and bond pads, whose LEF gives no gate area. The hand-off views of each release were written by `make handoff` from its own final database (`HANDOFF_RUN=route_rebuild` and `eco_mask`), `scripts/compare_models` passed on both, and none of them is committed. Release 1.1's pinout equals release 1.0's.
 
 Release 2.0 is signed off with `signoff/lough_pmx_150.toml`, which takes the specification's limits at a core period of 6.666 ns and starts its `frozen` comparison from release 1.0's final database. Run `signoff_full` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder at commit 1d55017. Release 1.0's final DEF and netlist equalled the recorded hashes, and releases 1.0, 1.1 and 2.0 each ended SIGNOFF PASS (29, 30 and 30 checks). The project's scripts passed on releases 1.0 and 1.1, and on release 2.0 the floorplan check failed 39 spare flip-flops that the tree builder had put on clock leaves of their own. The check's rule was wrong, and commit f1933d9 fixed it (`runs/signoff_full.rst`). Run `signoff_clean` repeated the whole `make signoff` from an empty folder at that commit: release 1.0's hashes matched again, release 2.0's final DEF and netlist equalled those of `signoff_full` byte for byte, and all three releases ended SIGNOFF PASS with their scripts passing, "9 passed, 0 failed" each (`runs/signoff_clean.rst`). `signoff/pending` was empty at that commit. Release 2.0's release run, `signoff run signoff/lough_pmx_150.toml --release` in its own `--out` on the database of `signoff_full`, ends SIGNOFF PASS with 31 checks, `record` included. Sign-off's notes are release 1.0's. `make handoff HANDOFF_RUN=signoff_full`, with the settings and folders that `make speed-handoff` gives it, wrote release 2.0's hand-off views from the final database of `signoff_full`, `scripts/compare_models` passed on all 165 arcs at each corner, and release 2.0's pinout equals release 1.0's. The timing models of every release are now written without the board's driving cell, as the integration notes describe, and those of releases 1.0 and 1.1 were written again from the final databases of `signoff_full` and passed the same comparison. The stricter copy of the kit's antenna deck that `signoff help closing` gives marks three nets into SRAM inputs in release 1.0 (ratios 240, 238 and 202) and three in release 2.0 (247, 214 and 205), against the limit of 200. Sign-off's `antenna` check, which reads no gate area inside the SRAMs, passes them (`runs/signoff_full.rst`). Release 2.1 repairs release 2.0's three, and releases 1.0.2, 1.1.1 and 2.0.1 repair them and every SRAM input near the limit.
 
 Release 2.1 is the metal-only ECO of `eco/metal_150/` on release 2.0's final database, signed off with `signoff/lough_pmx_150_metal.toml`. That configuration takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.1's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order, outline, clock tree and base layers, with TopMetal1 and TopMetal2 held; its goals are no cell added, moved, removed or resized. Run `metal_eco` built release 2.1 on release 2.0's final database of `signoff_clean` with `make metal-gds` and signed it off with `make metal-steps SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter deck and the front-end comparison included (`runs/metal_eco.rst`). Run `signoff_metal` was one `make signoff SIGNOFF_ARGS=--record` from an empty folder for all four releases: releases 1.0 and 2.0 equalled their recorded hashes, release 2.1's final DEF and netlist equalled those of `metal_eco` byte for byte, and every release ended SIGNOFF PASS with its scripts passing, in 152 minutes (`runs/signoff_metal.rst`). `signoff/pending` was empty at that commit. Release 2.1's release run, `signoff run signoff/lough_pmx_150_metal.toml --release` in its own `--out` on the database of `metal_eco`, ends SIGNOFF PASS with 31 checks, `record` included. `make metal-handoff HANDOFF_RUN=metal_eco` wrote release 2.1's hand-off views, `scripts/compare_models` passed on all 165 arcs at each corner, and its pinout equals release 1.0's.
 
-Release 2.2 is laid out again from synthesis and signed off with `signoff/lough_pmx_150_rev3.toml`, which takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.2's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order and outline. Run `rev3_second` built it with `make rev3-gds` and signed it off with `make signoff-lough_pmx_150_rev3 SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter antenna deck and the bound of `bist_en` (slack +1.715 ns at the slow corner on sign-off's extraction) included (`runs/rev3_second.rst`). Run `signoff_rev3` was then one `make signoff` in the same folder, with every database built: no stage ran again but release 1.1's ECO steps up to its ECO database, which came out the same, so its final database was not written again (`runs/signoff_order.rst` gives the cause); releases 1.0 and 2.0 equalled their recorded hashes, and releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing, `record` included, in 56 minutes (`runs/signoff_rev3.rst`). Run `signoff_order` was the first `make signoff` from an empty folder since then. At commit 36e7247, release 2.0's final DEF and netlist differed from its recorded hashes, and release 2.2's from those of `rev3_second`, because release 2.0's step before repair made the register read buffers in an order that changed from run to run. From commit 1e83484 each release's make rules name that order (`READ_DRIVER_ORDER`), and in the same folder both releases were then built again byte for byte as signed off, their GDS equal but for the dates that it records; releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing (`runs/signoff_order.rst`). A build of release 2.0 or 2.2 at an earlier commit may not repeat its signed-off database. `signoff/pending` is empty. Release 2.2's release run, `signoff run signoff/lough_pmx_150_rev3.toml --release` in its own `--out` on the database of `rev3_second`, ends SIGNOFF PASS with 31 checks, `record` included. The first full layout of release 2.2 (run `rev3_build`) missed recovery from `rst_n` by 0.916 ns, a capture simulation with the slow SDF and the stricter antenna deck on 8 SRAM inputs (`runs/rev3_build.rst`). `make rev3-handoff HANDOFF_RUN=rev3_second` wrote release 2.2's hand-off views, `scripts/compare_models` passed on all 167 arcs at each corner, now with the release's own constraints, and its pinout equals release 1.0's.
+Release 2.2 is laid out again from synthesis and signed off with `signoff/lough_pmx_150_rev3.toml`, which takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.2's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order and outline. Run `rev3_second` built it with `make rev3-gds` and signed it off with `make signoff-lough_pmx_150_rev3 SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter antenna deck and the bound of `bist_en` (slack +1.715 ns at the slow corner on sign-off's extraction) included (`runs/rev3_second.rst`). Run `signoff_rev3` was then one `make signoff` in the same folder, with every database built: no stage ran again but release 1.1's ECO steps up to its ECO database, which came out the same, so its final database was not written again (`runs/signoff_order.rst` gives the cause); releases 1.0 and 2.0 equalled their recorded hashes, and releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing, `record` included, in 56 minutes (`runs/signoff_rev3.rst`). Run `signoff_order` was the first `make signoff` from an empty folder since then. At commit 36e7247, release 2.0's final DEF and netlist differed from its recorded hashes, and release 2.2's from those of `rev3_second`, because release 2.0's step before repair made the register read buffers in an order that changed from run to run. From commit 1e83484 each release's make rules name that order (`READ_DRIVER_ORDER`), and in the same folder both releases were then built again byte for byte as signed off, their GDS equal but for the dates that it records; releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing (`runs/signoff_order.rst`). A build of release 2.0 or 2.2 at an earlier commit may not repeat its signed-off database. `signoff/pending` was empty at that commit. Release 2.2's release run, `signoff run signoff/lough_pmx_150_rev3.toml --release` in its own `--out` on the database of `rev3_second`, ends SIGNOFF PASS with 31 checks, `record` included. The first full layout of release 2.2 (run `rev3_build`) missed recovery from `rst_n` by 0.916 ns, a capture simulation with the slow SDF and the stricter antenna deck on 8 SRAM inputs (`runs/rev3_build.rst`). `make rev3-handoff HANDOFF_RUN=rev3_second` wrote release 2.2's hand-off views, `scripts/compare_models` passed on all 167 arcs at each corner, now with the release's own constraints, and its pinout equals release 1.0's.
 
-The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on the GDS of releases 2.1, 2.2, 1.0.2 and 2.0.1. On release 1.1.1's it marks the input of `eco_load_buffer_2` at 200.5, and `make signoff` fails release 1.1.1's scripts on it. `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill.
+The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on the GDS of releases 2.1, 2.2, 1.0.2 and 2.0.1. On release 1.1.1's it marks one buffer input (section Antennas at the SRAM inputs). `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill.
 
 ## Antennas at the SRAM inputs
 
@@ -55,7 +55,7 @@ Run `antenna_jumpers` (flow figures, route and SRAM ratio added):
 | Release | SRAM input nets over 195 | Worst before | Worst after | Nets whose wires changed | Stricter deck on the GDS |
 |---|---|---|---|---|---|
 | 1.0.2 | 6 | 240.0 (`net6357`, channel 6's `A_BIST_ADDR[7]`) | 194.5 | 158, 100 of them clock nets; cells, pins and grid as release 1.0 | no item (11.0 min) |
-| 1.1.1 | 0 after its ECO, which keeps release 1.0.2's jumpers | 194.5 (`net6000`) | 194.5 | none in the stage | fails: one gate at 200.5 on Metal4 to TopMetal2 against 200, the input of the ECO's `eco_load_buffer_2` on `u_core.band_done[0]`, two items (13.2 min) |
+| 1.1.1 | 0 after its ECO, which keeps release 1.0.2's jumpers | 194.5 (`net6000`) | 194.5 | none in the stage | fails: the input of the ECO's `eco_load_buffer_2` on `u_core.band_done[0]` at 200.5 against 200, its two gates on Metal4 to TopMetal2, 8 items (13.2 min) |
 | 2.0.1 | 6 | 246.7 (`net6538`, channel 6's `A_BIST_ADDR[6]`) | 190.7 | 152, 103 of them clock nets; cells, pins and grid as release 2.0 | no item (10.8 min) |
 
 ## Targets and results
@@ -70,7 +70,7 @@ The release 1.0.2, 1.1.1 and 2.0.1 columns are run `antenna_jumpers`, and the li
 | Clock slew at the typical corner | 150 ps | 113.7 ps | 114.1 ps | 62.4 ps | 62.4 ps | 86.9 ps |
 | Port registers against their mean arrival | 3% of the period or 500 ps | 0.380 ns (shift, at most 1.2 ns) | 0.385 ns (shift, at most 1.2 ns) | 0.408 ns (shift, at most 1.2 ns); 0.246 ns in func (at most 0.5 ns) | 0.408 ns (shift, at most 1.2 ns) | 0.482 ns (shift, at most 1.2 ns); 0.353 ns in func (at most 0.5 ns) |
 | Slew, capacitance, fanout | Liberty's and the SDC's | no miss at any corner | no miss at any corner, with 3 load buffers of the ECO (312.3 fF on `u_core.band_done[3]` without them) | no miss at any corner | no miss at any corner | no miss at any corner |
-| Antennas | the kit's ratios, 200 on Metal2 | no net over; the stricter deck marks none, after jumpers on 6 SRAM inputs | no net over; the stricter deck marks one gate at 200.5 against 200, the input of the load buffer `eco_load_buffer_2` (a miss), and no SRAM input | no net over; the stricter deck marks none, after jumpers on 6 SRAM inputs | no net over; the stricter deck marks none (247.0, 213.6 and 204.7 on release 2.0) | no net over; the stricter deck marks none, after jumpers on 8 SRAM inputs |
+| Antennas | the kit's ratios, 200 on Metal2 | no net over; the stricter deck marks none, after jumpers on 6 SRAM inputs | no net over; the stricter deck marks one input at 200.5 against 200, that of the load buffer `eco_load_buffer_2`, and no SRAM input | no net over; the stricter deck marks none, after jumpers on 6 SRAM inputs | no net over; the stricter deck marks none (247.0, 213.6 and 204.7 on release 2.0) | no net over; the stricter deck marks none, after jumpers on 8 SRAM inputs |
 | Throughput | at most 2.0 core cycles per vector | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
 | Latency, elastic-buffer read to edge-link register | at most 14 core cycles | 10 in x1, x2 and x4 | 10 in x1, x2 and x4 | 10 in x1, x2 and x4, at 6.666 ns | 10 in x1, x2 and x4, at 6.666 ns | 10 in x1, x2 and x4, at 6.666 ns |
 | Placed size | about 31,000 cells | 22,923 cells, fillers aside (17,282 logic cells) | 23,030 cells, fillers aside (17,331 logic cells) | 23,967 cells, fillers aside (17,331 logic cells, 704 spare and tie cells) | 23,967 cells, fillers aside, as release 2.0 (0 added, moved, removed or resized) | 23,982 cells, fillers aside (17,341 logic cells, 704 spare and tie cells) |
@@ -123,7 +123,7 @@ The test command is
 
 which runs the model's cases, the latency check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan and scan rules of `scripts/check_floorplan.py`, then release 1.1's model cases and `signoff run --only lock,design,bench` on its configuration, and then release 2.0's `signoff run --only lock,design,bench` (the bench at 150 MHz), its flow through detailed placement with the spare cells, `signoff run --early` on that database and the floorplan check with release 2.0's settings, and last release 2.2's patched sources, its model cases, `scripts/check_bist_en_bound` on its synthesized netlist, `signoff run --only lock,design,bench` on its configuration, its flow through detailed placement, `signoff run --early` on that database and the floorplan check. It ends with a line of passed and failed steps. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds and signs off releases 1.0.2, 1.1.1, 2.0.1 and 2.2 (below, 1.0, 1.1 and 2.0 name the releases as `make signoff` builds them now). Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `antenna_jumpers` in `signoff/release_1.0.2.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the hashes of run `antenna_jumpers` in `signoff/release_2.0.1.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with, and compares release 2.2's final DEF and netlist with the hashes of run `rev3_second` in `signoff/release_2.2.sha256`. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Every release adds the stricter antenna deck on its GDS, and release 2.2 `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
+`make signoff` builds releases 1.0.2, 1.1.1, 2.0.1 and 2.2 and runs their sign-off (below, 1.0, 1.1 and 2.0 name the releases as `make signoff` builds them now). Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `antenna_jumpers` in `signoff/release_1.0.2.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the hashes of run `antenna_jumpers` in `signoff/release_2.0.1.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with, and compares release 2.2's final DEF and netlist with the hashes of run `rev3_second` in `signoff/release_2.2.sha256`. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Every release adds the stricter antenna deck on its GDS, and release 2.2 `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
 
 Build times were measured on this project's 15-core machine with other jobs running beside them. Run `rev3_second` built releases 1.0, 1.1 and 2.0 from an empty folder (`make -k -j 2 signoff-1.x signoff-lough_pmx_150`) with release 2.2's layout beside them, 22 threads on 15 cores: the GDS of releases 1.0 and 2.0 was written at 74 and 87 minutes, release 2.2 reached its ECO's database 82 minutes after its own start, and releases 1.0, 2.0 and 1.1 had ended their sign-offs and scripts at 130 minutes. Release 2.2's stage after the ECO takes about 9 minutes, its final database and GDS 3, and its sign-off with the project's scripts about 40. Run `signoff_rev3`, `make signoff` on built databases, took 56 minutes. Run `signoff_order`, `make signoff` from an empty folder, wrote the GDS of releases 1.0, 2.2 and 2.0 at 75, 98 and 100 minutes before it was stopped on release 2.0's hash miss; its second part, in the same folder after the mend, built releases 2.0 and 2.2 again from placement to GDS in 83 and 92 minutes, with release 1.1's ECO beside them, and ended every sign-off and script at 128 minutes. Run `signoff_metal`, one `make signoff` from an empty folder for all four releases, took 152 minutes: the GDS of releases 1.0, 2.0, 2.1 and 1.1 was written at 91, 102, 113 and 131 minutes, their sign-offs ended at 105, 118, 129 and 144 minutes, and release 1.1's scripts ended the run. Run `signoff_full`, the same for three releases, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
 
