@@ -122,8 +122,8 @@ check-floorplan: $(CHECK_ODB)
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $<
 
 # Checks that continuous integration runs
-.PHONY: test test-model test-latency test-signoff test-flow test-eco
-TEST_STEPS := test-model test-latency test-signoff test-flow test-eco test-150 test-rev3
+.PHONY: test test-model test-latency test-signoff test-flow test-ring test-eco
+TEST_STEPS := test-model test-latency test-signoff test-flow test-ring test-eco test-150 test-rev3
 
 test:
 	@passed=0; failed=0; \
@@ -157,6 +157,28 @@ test-flow: $(FLOW_DIR)/3_2_place.odb
 	signoff run signoff/lough_pmx.toml --early $(FLOW_DIR)/3_2_place.odb \
 	  --out build/signoff/early -j $(THREADS)
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(FLOW_DIR)/3_2_place.odb
+
+# TopMetal2 space beside wide lines (TM2.bR)
+# scripts/check_topmetal2_spacing must give each case of
+# tests/cases/topmetal2_lines.py its outcome, fail on the power grid's GDS
+# as pdngen draws it, and pass once flow/ring.tcl has trimmed the ring.
+RING_TEST_DIR := build/ring_test
+test-ring: $(FLOW_DIR)/2_2_pdn.odb
+	rm -rf $(RING_TEST_DIR)
+	mkdir -p $(RING_TEST_DIR)/lines
+	@wrong=0; \
+	while read name outcome; do \
+	  if scripts/check_topmetal2_spacing $(RING_TEST_DIR)/lines/$$name.gds > $(RING_TEST_DIR)/lines/$$name.log 2>&1; then \
+	    result=pass; else result=fail; fi; \
+	  echo "test-ring: case $$name: $$result, expected $$outcome"; \
+	  if [ $$result != $$outcome ]; then wrong=$$((wrong + 1)); cat $(RING_TEST_DIR)/lines/$$name.log; fi; \
+	done < <(python3 tests/cases/topmetal2_lines.py $(RING_TEST_DIR)/lines); \
+	test $$wrong -eq 0
+	RING_TEST_DIR=$(RING_TEST_DIR) $(OPENROAD) -log $(RING_TEST_DIR)/trim.log tests/ring/trim_pdn.tcl
+	$(call stream_def,$(RING_TEST_DIR)/pdn.def,$(RING_TEST_DIR)/pdn.gds) > $(RING_TEST_DIR)/stream.log 2>&1
+	$(call stream_def,$(RING_TEST_DIR)/pdn_trimmed.def,$(RING_TEST_DIR)/pdn_trimmed.gds) > $(RING_TEST_DIR)/stream_trimmed.log 2>&1
+	! scripts/check_topmetal2_spacing $(RING_TEST_DIR)/pdn.gds
+	scripts/check_topmetal2_spacing $(RING_TEST_DIR)/pdn_trimmed.gds
 
 # Sources and bench of release 1.1
 test-eco: eco-sources
@@ -281,7 +303,7 @@ $(FLOW_DIR)/6_1_antennas.odb: $(STAMPS)/antennas
 # stage of its own between the ECO and the final database instead, and
 # names that stage's database in FINISH_INPUT.
 FINISH_INPUT ?= 6_1_antennas
-$(STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/$(FINISH_INPUT).odb FORCE
+$(STAMPS)/finish: flow/finish.tcl flow/ring.tcl flow/picture.py $(STAGE_COMMON) $(FLOW_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish THREADS=$(THREADS)$(GRADE))
 
 $(FLOW_DIR)/6_final.odb: export FINISH_INPUT := $(FINISH_INPUT)
@@ -305,14 +327,16 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 $(STAMPS)/gds: $(FLOW_DIR)/6_final.odb flow/stream.py flow/fill.py $(STREAM_LEFS) $(STREAM_GDS) FORCE
 	$(call stamp,gds THREADS=$(THREADS)$(GRADE))
 
+# Stream DEF $(1) into GDS $(2) with the cells' own layout
+stream_def = klayout -zz -r flow/stream.py -rd def_file=$(1) -rd gds_file=$(2) \
+  -rd tech_file=$(KIT)/sg13g2.lyt -rd map_file=$(KIT)/sg13g2.map \
+  -rd "lef_files=$(STREAM_LEFS)" -rd "cell_gds_files=$(STREAM_GDS)" -rd top_name=lough_pmx
+
 # Stream a final database, add the seal ring and fill, in flow folder $(1)
 define stream_and_fill
 	@echo "make: streaming $(1)/6_final.def"
 	@start=$$(date +%s); \
-	klayout -zz -r flow/stream.py -rd def_file=$(1)/6_final.def \
-	  -rd gds_file=$(1)/6_1_stream.gds -rd tech_file=$(KIT)/sg13g2.lyt \
-	  -rd map_file=$(KIT)/sg13g2.map -rd "lef_files=$(STREAM_LEFS)" \
-	  -rd "cell_gds_files=$(STREAM_GDS)" -rd top_name=lough_pmx \
+	$(call stream_def,$(1)/6_final.def,$(1)/6_1_stream.gds) \
 	  2>&1 | tee $(1)/logs/6_1_stream.log; \
 	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(1)/6_final.def); \
 	echo "make: adding the seal ring to a die of $$width by $$height um"; \
@@ -455,12 +479,18 @@ signoff-1.x: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 # $(1) flow folder, $(2) the deck's build folder
 antenna_deck = "scripts/check_antenna_deck $(1)/6_final.gds build/antenna_deck/$(2) --def $(1)/6_final.def --threads 4"
 
+# The project's own checks of a release's GDS: the stricter antenna deck and
+# the TopMetal2 space beside wide lines (TM2.bR), which the kit's deck in
+# sign-off does not find between two wide lines
+# $(1) flow folder, $(2) the antenna deck's build folder
+gds_checks = $(call antenna_deck,$(1),$(2)) "scripts/check_topmetal2_spacing $(1)/6_final.gds"
+
 # Release 1.0 must be the design that was signed off
 signoff-lough_pmx: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
 	scripts/check_release_hashes --release 1.0.2 $(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory signoff-steps \
-	  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(FLOW_DIR),lough_pmx)' || status=1; \
+	  EXTRA_SIGNOFF_STEPS='$(call gds_checks,$(FLOW_DIR),lough_pmx)' || status=1; \
 	exit $$status
 
 # Steps of one design's sign-off, on a database that is already built

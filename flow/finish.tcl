@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/ring.tcl
 set_thread_count $threads
 
 # Read the ECO's database, or that of a release's own stage after it
@@ -12,6 +13,9 @@ if {[info exists ::env(FINISH_INPUT)]} {
 read_db $flow_dir/$input.odb
 read_libraries
 set block [ord::get_db_block]
+
+# Space the core ring's TopMetal2 lines for the wide-line rule
+trim_wide_spacing $block
 
 # Check placement and supplies once more
 check_placement -verbose

@@ -72,7 +72,7 @@ signoff-lough_pmx_channel_mask: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(
 	$(MAKE) --no-print-directory signoff-steps FLOW_DIR=$(ECO_FLOW) \
 	  SIGNOFF_CONFIG=signoff/lough_pmx_channel_mask.toml \
 	  SIGNOFF_DIR=build/signoff/lough_pmx_channel_mask SIM_SCRIPTS=$(ECO_SRC)/scripts \
-	  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(ECO_FLOW),channel_mask)'
+	  EXTRA_SIGNOFF_STEPS='$(call gds_checks,$(ECO_FLOW),channel_mask)'
 
 # Patch, repair and route release 1.1 on release 1.0's database
 # One session a step: the patch with slew, capacitance and setup repair, hold
@@ -131,7 +131,7 @@ $(ECO_FLOW)/6_1_antennas.odb: $(ECO_STAMPS)/antennas
 	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(ECO_FLOW)/logs/6_1_antennas.log flow/antennas.tcl
 
 # Final database, netlist and GDS of release 1.1
-$(ECO_STAMPS)/finish: flow/finish.tcl flow/picture.py $(STAGE_COMMON) $(ECO_VIEWS) $(ECO_FLOW)/6_1_antennas.odb FORCE
+$(ECO_STAMPS)/finish: flow/finish.tcl flow/ring.tcl flow/picture.py $(STAGE_COMMON) $(ECO_VIEWS) $(ECO_FLOW)/6_1_antennas.odb FORCE
 	$(call eco_stamp,finish THREADS=$(THREADS))
 
 $(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/finish

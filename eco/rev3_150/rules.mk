@@ -104,7 +104,7 @@ REV3_SIGNOFF_DIR := build/signoff/lough_pmx_150_rev3
 REV3_SIGNOFF = $(REV3_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150_rev3.toml \
   SIGNOFF_DIR=$(REV3_SIGNOFF_DIR) SIM_SCRIPTS=$(REV3_SRC)/scripts \
   SIM_PERIOD_ARGS="--period 6.666" SLOW_PERIOD=6.666 SIM_BUILD=build/netlist_sims_152 \
-  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(REV3_FLOW),rev3_150) \
+  EXTRA_SIGNOFF_STEPS='$(call gds_checks,$(REV3_FLOW),rev3_150) \
     "scripts/check_bist_en_bound $(REV3_FLOW)/6_final.v --constraints $(REV3_SRC)/constraints --period 6.666 --spef $(REV3_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --work build/bist_en_bound/rev3_150"'
 
 .PHONY: signoff-lough_pmx_150_rev3 rev3-steps rev3-handoff test-rev3

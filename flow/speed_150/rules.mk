@@ -75,7 +75,7 @@ SPEED_SIGNOFF_DIR := build/signoff/lough_pmx_150
 SPEED_SIGNOFF = $(SPEED_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150.toml \
   SIGNOFF_DIR=$(SPEED_SIGNOFF_DIR) SIM_SCRIPTS=$(SPEED_SRC)/scripts \
   SIM_PERIOD_ARGS="--period 6.666" SLOW_PERIOD=6.666 SIM_BUILD=build/netlist_sims_150 \
-  EXTRA_SIGNOFF_STEPS='$(call antenna_deck,$(SPEED_FLOW),speed_150)'
+  EXTRA_SIGNOFF_STEPS='$(call gds_checks,$(SPEED_FLOW),speed_150)'
 
 .PHONY: signoff-lough_pmx_150 speed-steps speed-handoff test-150
 # Release 1.0's database is checked at the thread count that make signoff
