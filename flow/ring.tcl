@@ -5,8 +5,9 @@
 # meets the layout rules' minimum space of TopMetal2 (TM2.b, 2 um) but not
 # the rule for wide lines (TM2.bR): beside a line wider than 5 um, over a
 # parallel run of more than 50 um, the space is at least 5 um. The kit's
-# KLayout deck checks TM2.bR among its extra rules, which sign-off leaves out
-# of a design of over 10,000 cells.
+# KLayout deck codes TM2.bR as a separation between TopMetal2 and its wide
+# part, which finds nothing between these two lines, so the project's
+# scripts/check_topmetal2_spacing measures the rule on the GDS.
 #
 # trim_wide_spacing narrows the outer line of each such pair on its inner
 # edge until the space is 5 um, and keeps the line's full width over each
