@@ -488,7 +488,7 @@ gds_checks = $(call antenna_deck,$(1),$(2)) "scripts/check_topmetal2_spacing $(1
 # Release 1.0 must be the design that was signed off
 signoff-lough_pmx: $(FLOW_DIR)/6_final.gds $(FINAL_NETLIST)
 	@status=0; \
-	scripts/check_release_hashes --release 1.0.2 $(FLOW_DIR) || status=1; \
+	scripts/check_release_hashes --release 1.0.3 $(FLOW_DIR) || status=1; \
 	$(MAKE) --no-print-directory signoff-steps \
 	  EXTRA_SIGNOFF_STEPS='$(call gds_checks,$(FLOW_DIR),lough_pmx)' || status=1; \
 	exit $$status

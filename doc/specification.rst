@@ -1291,9 +1291,20 @@ middle. Allowing that run 10 mV of the 17 mV gives the TopMetal1 width.
      - Ties the TopMetal1 straps and carries the mid-height pads' current
    * - Core ring
      - TopMetal1 and TopMetal2
-     - 10 um
-     - Around the core
+     - 10 um; VDD's TopMetal2 line 7 um on the north and south sides, 10 um
+       at its vias
+     - Around the core, VDD outside VSS
      - Joins the straps to the pads
+
+On the north and south sides the ring's two lines lie side by side in
+TopMetal2, 10 um wide and 2 um apart. The layout rules ask for 5 um of
+TopMetal2 space beside a line wider than 5 um over a parallel run of more
+than 50 um (TM2.bR), so the final stage (``flow/ring.tcl``) narrows the outer
+line, VDD, on its inner edge to 7 um, and keeps its full 10 um over each
+TopVia2 array that joins it to a TopMetal1 strap or to the ring's corners.
+The two lines are then 5 um apart over 638 um, and 2 um apart only beside
+the arrays of VDD's TopMetal1 straps, 5 um each. Releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1 carry
+the narrowed line; the earlier releases break TM2.bR in these two places.
 
 The measured power, drop and currents are given in the Lough-PMX power
 integrity document.

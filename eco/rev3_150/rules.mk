@@ -112,7 +112,7 @@ REV3_SIGNOFF = $(REV3_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150_rev3.toml \
 # Release 2.2 must be the design that was signed off
 signoff-lough_pmx_150_rev3: speed-gds rev3-gds
 	@status=0; \
-	scripts/check_release_hashes --release 2.2 $(REV3_FLOW) || status=1; \
+	scripts/check_release_hashes --release 2.2.1 $(REV3_FLOW) || status=1; \
 	$(REV3_SIGNOFF) signoff-steps || status=1; \
 	exit $$status
 

@@ -83,7 +83,7 @@ SPEED_SIGNOFF = $(SPEED_MAKE) SIGNOFF_CONFIG=signoff/lough_pmx_150.toml \
 signoff-lough_pmx_150: THREADS = $(RELEASE_THREADS)
 signoff-lough_pmx_150: $(RELEASE_1_ODB) speed-gds
 	@status=0; \
-	scripts/check_release_hashes --release 2.0.1 $(SPEED_FLOW) || status=1; \
+	scripts/check_release_hashes --release 2.0.2 $(SPEED_FLOW) || status=1; \
 	$(SPEED_SIGNOFF) signoff-steps || status=1; \
 	exit $$status
 
