@@ -395,6 +395,20 @@ net that it adds gates to, a buffer drives those gates. The hand-off views
 of these releases are written as for releases 1.0, 1.1 and 2.0, and the
 figures of this document are those of the runs they name.
 
+Releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1
+======================================
+
+Releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1 are releases 1.0.2, 1.1.1, 2.0.1
+and 2.2 with the core ring's TopMetal2 lines spaced for the layout rule
+TM2.bR: on the north and south sides the VDD line, outside the VSS line, is
+7 um wide instead of 10 um, 5 um from the VSS line, and keeps its full
+width over each TopVia2 array (the specification, section Power grid). The
+card and its software see no change. Cells, netlists and every layer but
+TopMetal2 are those of the releases before them, and only the TopMetal2
+mask and its fill differ. The ``VDD`` pin of the final DEF, which repeats
+the grid's TopMetal1 and TopMetal2 shapes, carries the narrowed line too. Release 1.1.2 is the channel-mask ECO made
+again on release 1.0.3, and its ECO adds the same cells as release 1.1.1's.
+
 Test
 ====
 

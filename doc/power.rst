@@ -12,6 +12,14 @@ drop and current density that chip integration needs.
 The figures come from the full sign-off of run ``route_eco_upsize`` and from
 ``scripts/check_current_density`` on its final database and currents.
 
+From releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1 on, the core ring's ``VDD``
+line in TopMetal2 is 7 um wide on the north and south sides instead of
+10 um, and full width only at its TopVia2 arrays (the specification,
+section Power grid). Run ``ring_spacing`` gave release 1.0.3 a static
+drop of 2.74 mV on ``VDD`` (2.73 mV below, in run ``route_eco_upsize``),
+TopVia2's worst array at 4.7% and TopMetal2's worst wire, a strap, at 3.6%
+of the bound, as below.
+
 Peak workload
 =============
 

@@ -8,9 +8,11 @@ Release 2.0 is the 150 MHz grade, for pin cards that send 75 million vectors a s
 
 Release 2.1 is a metal-only revision of release 2.0 through its spare cells: `ID` reads revision 2, and a strobe collision in a slot that the mask turns off no longer sets `STATUS.collision`. It also repairs the three nets into SRAM inputs that the stricter antenna deck marked on release 2.0. Every base layer is release 2.0's.
 
-Releases 1.0.2, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with every SRAM input that comes within 5 of the stricter antenna deck's limit of 200 lifted onto a jumper, so that the metal inside the SRAMs and the route together stay under it (section Antennas at the SRAM inputs). Releases 1.0.2 and 2.0.1 change only metal and vias, and release 1.1.1 is release 1.1's ECO made again on release 1.0.2. `make signoff` builds them and runs their sign-off in place of releases 1.0, 1.1 and 2.0, and the table of releases gives their verdicts.
+Releases 1.0.2, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with every SRAM input that comes within 5 of the stricter antenna deck's limit of 200 lifted onto a jumper, so that the metal inside the SRAMs and the route together stay under it (section Antennas at the SRAM inputs). Releases 1.0.2 and 2.0.1 change only metal and vias, and release 1.1.1 is release 1.1's ECO made again on release 1.0.2. The table of releases gives their verdicts.
 
-Release 2.2 is the 150 MHz grade laid out again from synthesis, with release 2.1's function and four faults mended: a datapath reset or BIST entry at a `clk_half` edge, a `FRAME_LENGTH` write in traffic, `rst_n` falling at an SRAM access, and the missing bound of `bist_en`. `ID` reads revision 3. Releases 1.0 to 2.1, releases 1.0.2, 1.1.1 and 2.0.1 among them, carry all four faults, and section Release 2.2 of the specification and of the interface document give their outcomes at the pins.
+Releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1 are releases 1.0.2, 1.1.1, 2.0.1 and 2.2 with the core ring's TopMetal2 lines spaced for the layout rule TM2.bR, which every earlier release breaks in two places (section TopMetal2 space of the core ring, and Known issues). Only TopMetal2 changes, in the final stage, so cells, netlists and every other layer are those of the release before, and release 1.1.2 is release 1.1's ECO made again on release 1.0.3. `make signoff` builds these four and runs their sign-off, and the table of releases gives their verdicts.
+
+Release 2.2 is the 150 MHz grade laid out again from synthesis, with release 2.1's function and four faults mended: a datapath reset or BIST entry at a `clk_half` edge, a `FRAME_LENGTH` write in traffic, `rst_n` falling at an SRAM access, and the missing bound of `bist_en`. `ID` reads revision 3. Releases 1.0 to 2.1, releases 1.0.2, 1.1.1, 2.0.1, 1.0.3, 1.1.2 and 2.0.2 among them, carry all four faults, and section Release 2.2 of the specification and of the interface document give their outcomes at the pins.
 
 ![Release 2.2, run rev3_second, with the spare clusters and the jumpered nets marked](doc/images/lough_pmx_150_rev3.png)
 
@@ -30,11 +32,11 @@ The picture is release 2.2's final database of run `rev3_second` (SRAMs green, s
 | 1.1.1 | 25d2146 | `antenna_jumpers` | Not signed off while its row in `signoff/pending` stands: the project's stricter antenna deck marks the input of `eco_load_buffer_2` at 200.5 against 200, so its scripts end "9 passed, 1 failed"; SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 | 2.0.1 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 
-Release 1.0's RTL is locked. `make gds` and `make signoff` build release 1.0.2, whose stages up to the ECO are release 1.0's: in run `antenna_jumpers` the final DEF and netlist written from the ECO's database, before the antenna stage, equalled those of run `route_eco_upsize`. Release 1.0.1 changes only the hand-off and the records: the timing models give `edge_clk` from `clk`, `make handoff` compares every arc of the models with the netlist's timing (`scripts/compare_models`), and the integration notes give `edge_data` from the netlist, because the timing-model writer gives it no arc. Run `route_rebuild` built release 1.0 once from an empty folder with `make signoff THREADS=8`, and its final DEF and netlist are byte for byte those of `route_eco_upsize`, so every figure of the release 1.0 column below holds for it too (`runs/route_rebuild.rst`). Release 1.1 is the channel-mask ECO of `eco/channel_mask/`, signed off with `signoff/lough_pmx_channel_mask.toml` (`runs/eco_mask.rst`).
+Release 1.0's RTL is locked. `make gds` and `make signoff` build release 1.0.3, whose stages up to the ECO are release 1.0's and whose antenna stage is release 1.0.2's: in run `antenna_jumpers` the final DEF and netlist written from the ECO's database, before the antenna stage, equalled those of run `route_eco_upsize`, and in run `ring_spacing` those written from the antenna stage's database by release 1.0.2's final stage equalled release 1.0.2's. Release 1.0.1 changes only the hand-off and the records: the timing models give `edge_clk` from `clk`, `make handoff` compares every arc of the models with the netlist's timing (`scripts/compare_models`), and the integration notes give `edge_data` from the netlist, because the timing-model writer gives it no arc. Run `route_rebuild` built release 1.0 once from an empty folder with `make signoff THREADS=8`, and its final DEF and netlist are byte for byte those of `route_eco_upsize`, so every figure of the release 1.0 column below holds for it too (`runs/route_rebuild.rst`). Release 1.1 is the channel-mask ECO of `eco/channel_mask/`, signed off with `signoff/lough_pmx_channel_mask.toml` (`runs/eco_mask.rst`).
 
-Release 2.2 replaces release 2.1 as the delivered 150 MHz grade, and `make signoff` builds release 2.2 in its place. Release 2.1's layout scripts (`eco/metal_150/eco.tcl`, `settings.tcl`, `sram_antennas.tcl`, `design.json` and `rules.mk`) stay in the tree outside the build and CI, and they run at commit 1596d1b, where `make metal-gds` and `make signoff-lough_pmx_150_metal` build and sign off release 2.1. Release 2.1's RTL, bench, model and scenario patches are part of release 2.2's sources.
+Release 2.2 replaces release 2.1 as the delivered 150 MHz grade, and `make signoff` builds release 2.2.1, release 2.2 with the narrowed ring line, in its place. Release 2.1's layout scripts (`eco/metal_150/eco.tcl`, `settings.tcl`, `sram_antennas.tcl`, `design.json` and `rules.mk`) stay in the tree outside the build and CI, and they run at commit 1596d1b, where `make metal-gds` and `make signoff-lough_pmx_150_metal` build and sign off release 2.1. Release 2.1's RTL, bench, model and scenario patches are part of release 2.2's sources.
 
-The tags `v1.0`, `v1.0.1`, `v1.1`, `v2.0`, `v2.1`, `v2.2`, `v1.0.2`, `v1.1.1` and `v2.0.1` do not travel with the branch, so this table keeps each release's commit.
+The tags `v1.0`, `v1.0.1`, `v1.1`, `v2.0`, `v2.1`, `v2.2`, `v1.0.2`, `v1.1.1`, `v2.0.1`, `v1.0.3`, `v1.1.2`, `v2.0.2` and `v2.2.1` do not travel with the branch, so this table keeps each release's commit.
 
 Release 1.1 is signed off. Run `eco_mask` continued the folder of `route_rebuild` with one `make signoff THREADS=8 SIGNOFF_ARGS=--record` at release 1.1's commit: no release 1.0 stage ran again, release 1.0 passed its sign-off and scripts again ("9 passed, 0 failed"), and release 1.1 was built on release 1.0's final database and ended SIGNOFF PASS with 30 checks and "9 passed, 0 failed". Its release run, `signoff run signoff/lough_pmx_channel_mask.toml --release` in its own `--out`, ends SIGNOFF PASS with 31 checks, `record` included. `signoff/pending` was empty at that commit. Sign-off's notes on both releases: the kit's extra DRC rules are not run for a release of over 10,000 cells, and the antenna check cannot judge the inputs of the output pads and bond pads, whose LEF gives no gate area. The hand-off views of each release were written by `make handoff` from its own final database (`HANDOFF_RUN=route_rebuild` and `eco_mask`), `scripts/compare_models` passed on both, and none of them is committed. Release 1.1's pinout equals release 1.0's.
 
@@ -58,13 +60,32 @@ Run `antenna_jumpers` (flow figures, route and SRAM ratio added):
 | 1.1.1 | 0 after its ECO, which keeps release 1.0.2's jumpers | 194.5 (`net6000`) | 194.5 | none in the stage | fails: the input of the ECO's `eco_load_buffer_2` on `u_core.band_done[0]` at 200.5 against 200, its two gates on Metal4 to TopMetal2, 8 items (13.2 min) |
 | 2.0.1 | 6 | 246.7 (`net6538`, channel 6's `A_BIST_ADDR[6]`) | 190.7 | 152, 103 of them clock nets; cells, pins and grid as release 2.0 | no item (10.8 min) |
 
+## TopMetal2 space of the core ring
+
+The core ring's north and south sides hold VDD and VSS side by side in TopMetal2, each line 10 um wide and the two 2 um apart over 638 um (`flow/pdn.tcl`). That meets TopMetal2's minimum space (TM2.b, 2 um) but breaks TM2.bR of the layout rules: beside a line wider than 5 um, over a parallel run of more than 50 um, the space is at least 5 um. Every release before 1.0.3, 1.1.2, 2.0.2 and 2.2.1 breaks it in these two places (section Known issues).
+
+The final stage (`flow/finish.tcl`, with `flow/ring.tcl`) finds each pair of supply rectangles of different nets in TopMetal2 that breaks the rule, narrows the line farther from the die's centre on its inner edge until the space is 5 um, and keeps the line's full width over each TopVia2 array and each TopMetal2 shape of its net that reaches the trimmed strip. It does so in the special wire and in the `VDD` port's pin, which repeats the grid's shapes. It reads the rule's three values from the kit's deck, stops if a trimmed line would be 5 um wide or less, and finds nothing to trim in a database that it has trimmed. In each release it narrows VDD's two lines from 10 to 7 um and keeps 10 tabs on each: the TopVia2 arrays of VDD's 8 TopMetal1 straps, 5 um wide, and the two corners, which lie beyond the VSS line's ends.
+
+Sign-off's `drc` check runs the kit's deck, which codes TM2.bR as a separation between TopMetal2 and its wide part, and that finds nothing between two wide lines of the same layer: the sign-off of every earlier release passed with the rule broken. `scripts/check_topmetal2_spacing` stands in for the rule. It measures the space of TopMetal2 itself on a GDS and marks each pair of facing edges less than 5 um apart over a run of more than 50 um of which one edge lies on a line wider than 5 um. It runs in the sign-off steps of every release that `make signoff` builds. `make test` runs it on nine line pairs on either side of each of the rule's bounds (`tests/cases/topmetal2_lines.py`), and on the power grid's GDS before and after the trim, where it must fail and then pass. On the final DEFs of releases 1.0.2, 2.0.1 and 2.2, written again and streamed in run `ring_spacing`, it marks 2.00 um over 638.08 um at the two places that section Known issues gives for each, and nothing else.
+
+## Known issues
+
+What the layout rules or the specification's limits call for and sign-off does not show, under the names that a full check gives them:
+
+| Item | Releases that carry it | Mended in |
+|---|---|---|
+| `lough_pmx:drc:rule/TM2.bR`: the core ring's TopMetal2 lines 2 um apart over 638 um, at (675.12, 476.40) and (675.12, 3571.98) | 1.0, 1.0.1 and 1.0.2 | 1.0.3 |
+| `lough_pmx_channel_mask:drc:rule/TM2.bR`: the same two places | 1.1 and 1.1.1 | 1.1.2 |
+| `lough_pmx_150:drc:rule/TM2.bR`: the same lines at (675.12, 419.70) and (675.12, 3628.68) | 2.0, 2.0.1, and 2.1, which keeps release 2.0's TopMetal2 | 2.0.2 |
+| `lough_pmx_150_rev3:drc:rule/TM2.bR`: the same two places as release 2.0's | 2.2 | 2.2.1 |
+
 ## Targets and results
 
-The release 1.0.2, 1.1.1 and 2.0.1 columns are run `antenna_jumpers`, and the limits of release 2.0.1 are those of release 1.0.2 at a core period of 6.666 ns. The figures of releases 1.0, 1.1 and 2.0 as first signed off are in runs `route_eco_upsize`, `eco_mask` and `signoff_full` and in the run table. The release 2.1 column is run `metal_eco` (and `signoff_metal`, which gave the same figures), with release 2.0's limits; the slack of its new paths is the flow's, one corner a session on the ECO's extraction read with sign-off's capacitance scale. The release 2.2 column is run `rev3_second`, with release 2.0's limits. A row that names another run says so.
+The release 1.0.3, 1.1.2, 2.0.2 and 2.2.1 columns are run `ring_spacing`, and the limits of releases 2.0.2 and 2.2.1 are those of release 1.0.3 at a core period of 6.666 ns. Their sign-off figures equal those that run `antenna_jumpers` gave releases 1.0.2, 1.1.1 and 2.0.1 and run `rev3_second` release 2.2, so a row that names one of those runs gives figures that this run did not measure again. The figures of releases 1.0, 1.1 and 2.0 as first signed off are in runs `route_eco_upsize`, `eco_mask` and `signoff_full` and in the run table. The release 2.1 column is run `metal_eco` (and `signoff_metal`, which gave the same figures), with release 2.0's limits; the slack of its new paths is the flow's, one corner a session on the ECO's extraction read with sign-off's capacitance scale. A row that names another run says so.
 
-| Target | Limit | Release 1.0.2 | Release 1.1.1 | Release 2.0.1 | Release 2.1 | Release 2.2 |
+| Target | Limit | Release 1.0.3 | Release 1.1.2 | Release 2.0.2 | Release 2.1 | Release 2.2.1 |
 |---|---|---|---|---| --- | --- |
-| Setup in func and bist at the slow corner | 7.272 ns in 1.0.2 and 1.1.1; 6.666 ns in 2.0.1, 2.1 and 2.2 | +0.539 ns (`u_core.u_regs.address[1]` to `word[9]`) | +0.339 ns (`u_core.u_regs.address[1]` to `word[2]`) | +0.087 ns (`u_core.u_mbist.element[0]` to channel 1's `u_collar.bist_addr[5]`); register read +0.53 ns in run `signoff_full` | +0.086 ns (release 2.0's BIST address path); collision bits +0.30 ns and ID bits +0.51 ns (flow extraction) | +0.254 ns (`u_core.u_mbist.sram_bist_en_reg` to channel 4's word clock gate) |
+| Setup in func and bist at the slow corner | 7.272 ns in 1.0.3 and 1.1.2; 6.666 ns in 2.0.2, 2.1 and 2.2.1 | +0.539 ns (`u_core.u_regs.address[1]` to `word[9]`) | +0.339 ns (`u_core.u_regs.address[1]` to `word[2]`) | +0.087 ns (`u_core.u_mbist.element[0]` to channel 1's `u_collar.bist_addr[5]`); register read +0.53 ns in run `signoff_full` | +0.086 ns (release 2.0's BIST address path); collision bits +0.30 ns and ID bits +0.51 ns (flow extraction) | +0.254 ns (`u_core.u_mbist.sram_bist_en_reg` to channel 4's word clock gate) |
 | Setup in shift at the slow corner | 40 ns | +6.823 ns | +6.805 ns | +6.845 ns | +6.845 ns | +6.954 ns |
 | Hold, every mode, slow, typical and fast | 0 ns | +0.039 ns (func and bist, fast, `u_core.u_merge_1.code_q[5]` to `u_core.u_link_tx.out_data[25]`); +0.063 ns (shift, fast) | +0.037 ns (func and bist, fast, release 1.0's path into `out_data[25]`); +0.061 ns (shift, fast) | +0.082 ns (func, bist and shift, fast, `u_core.u_regs.word[5]` to channel 3's SRAM) | +0.083 ns (func, bist and shift, fast); collision bits +0.26 ns and ID bits +0.11 ns at the fast corner (flow extraction) | +0.085 ns (shift, fast, `u_core.u_spi.req_data[22]` to `word[22]`); +0.099 ns (func and bist, fast) |
 | Clock slew at the typical corner | 150 ps | 113.7 ps | 114.1 ps | 62.4 ps | 62.4 ps | 86.9 ps |
@@ -86,18 +107,19 @@ The release 1.0.2, 1.1.1 and 2.0.1 columns are run `antenna_jumpers`, and the li
 | Current density at 1.25 times peak power | 70% of the DC limit | worst wire 36.4%, worst pad 50.1% of the bound | worst wire 36.3%, worst pad 50.2% of the bound | worst wire 51.3%, worst pad 59.4% of the bound | worst wire 51.3%, worst pad 59.5% of the bound | worst wire 51.1%, worst pad 59.7% of the bound |
 | Global-route overflow | 0 | 0 | 0 | 0 | 0 (incremental route of the changed nets) | 0 |
 | DRC, density rules included | no violation | none | none | none | none | none |
+| TopMetal2 space beside wide lines (TM2.bR), `scripts/check_topmetal2_spacing` | 5 um beside a line wider than 5 um over a run of more than 50 um | none | none | none | not run; release 2.0's two places, since release 2.1 keeps release 2.0's TopMetal2 | none |
 | LVS | every pin and port on its net | pass | pass | pass | pass | pass |
 | Scan, capture, BIST and reset simulations on the final netlist | pass | pass, with no delays and with the slow and fast SDF | pass, with no delays and with the slow and fast SDF (scan shift through chain 15 of 245) | pass at 6.666 ns, with no delays and with the slow and fast SDF | pass at 6.666 ns, with no delays and with the slow and fast SDF | pass at 6.666 ns, with no delays and with the slow and fast SDF |
 
-The ECO's own goals (`signoff/lough_pmx_channel_mask.toml`) and figures:
+The ECO's own goals (`signoff/lough_pmx_channel_mask.toml`) and figures, which release 1.1.2 in run `ring_spacing` repeated from release 1.1.1 in run `antenna_jumpers`:
 
-| Goal | Bound | Release 1.1.1 |
+| Goal | Bound | Release 1.1.2 |
 |---|---|---|
 | Release 1.0 cells moved | 0 | 0 |
 | Release 1.0 logic cells removed | 0 | 0 |
 | Cells added | at most 98, twice the 49 that the patched RTL's synthesis adds | 73: the 70 of run `eco_mask` (49 of the patch, 1 buffer for a register output at its fanout limit, 5 buffers and 15 delay cells of repair) and 3 load buffers on `u_core.band_done[0]`, `u_core.band_done[3]` and `net6216`; 34 antenna diodes besides |
 | Nets routed again | recorded | 440 (sign-off's count, the clock trunks included) |
-| Worst slack of the 32 new `clk_half` endpoints (`out_data`) | 0 | not read in run `antenna_jumpers`; run `eco_mask` gave setup +3.374 ns (slow) and hold +0.711, +0.386 and +0.185 ns (slow, typical, fast) |
+| Worst slack of the 32 new `clk_half` endpoints (`out_data`) | 0 | not read in runs `antenna_jumpers` and `ring_spacing`; run `eco_mask` gave setup +3.374 ns (slow) and hold +0.711, +0.386 and +0.185 ns (slow, typical, fast) |
 
 Release 2.1's own goals (`signoff/lough_pmx_150_metal.toml`) and figures, run `metal_eco`:
 
@@ -121,13 +143,13 @@ The test command is
 
     make test
 
-which runs the model's cases, the latency check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan and scan rules of `scripts/check_floorplan.py`, then release 1.1's model cases and `signoff run --only lock,design,bench` on its configuration, and then release 2.0's `signoff run --only lock,design,bench` (the bench at 150 MHz), its flow through detailed placement with the spare cells, `signoff run --early` on that database and the floorplan check with release 2.0's settings, and last release 2.2's patched sources, its model cases, `scripts/check_bist_en_bound` on its synthesized netlist, `signoff run --only lock,design,bench` on its configuration, its flow through detailed placement, `signoff run --early` on that database and the floorplan check. It ends with a line of passed and failed steps. `.ci/run` installs what it needs and calls it.
+which runs the model's cases, the latency check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan and scan rules of `scripts/check_floorplan.py`, then `scripts/check_topmetal2_spacing` on the line pairs of `tests/cases/topmetal2_lines.py` and on the power grid's GDS before and after `flow/ring.tcl` narrows its ring line (`tests/ring/trim_pdn.tcl`), then release 1.1's model cases and `signoff run --only lock,design,bench` on its configuration, and then release 2.0's `signoff run --only lock,design,bench` (the bench at 150 MHz), its flow through detailed placement with the spare cells, `signoff run --early` on that database and the floorplan check with release 2.0's settings, and last release 2.2's patched sources, its model cases, `scripts/check_bist_en_bound` on its synthesized netlist, `signoff run --only lock,design,bench` on its configuration, its flow through detailed placement, `signoff run --early` on that database and the floorplan check. It ends with a line of passed and failed steps. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds releases 1.0.2, 1.1.1, 2.0.1 and 2.2 and runs their sign-off (below, 1.0, 1.1 and 2.0 name the releases as `make signoff` builds them now). Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `antenna_jumpers` in `signoff/release_1.0.2.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the hashes of run `antenna_jumpers` in `signoff/release_2.0.1.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with, and compares release 2.2's final DEF and netlist with the hashes of run `rev3_second` in `signoff/release_2.2.sha256`. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Every release adds the stricter antenna deck on its GDS, and release 2.2 `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
+`make signoff` builds releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1 and runs their sign-off (below, 1.0, 1.1, 2.0 and 2.2 name the releases as `make signoff` builds them now). Releases 1.0, 2.0 and 2.2 build side by side, release 1.0 at 8 threads and releases 2.0 and 2.2 at `SPEED_THREADS` and `REV3_THREADS` (7 each unless given). Release 1.0's final DEF and netlist are first compared with the hashes of run `ring_spacing` in `signoff/release_1.0.3.sha256` (`scripts/check_release_hashes`), and a difference fails the run. Release 1.1 is then built as an ECO on release 1.0's final database and signed off, because it times the nets that it leaves alone on release 1.0's sign-off extraction. Release 2.0's sign-off waits for release 1.0's final database, which its `frozen` check compares with, and compares release 2.0's final DEF and netlist with the hashes of run `ring_spacing` in `signoff/release_2.0.2.sha256`. Release 2.2's sign-off also waits for release 2.0's final database, which its `frozen` check compares with, and compares release 2.2's final DEF and netlist with the hashes of run `ring_spacing` in `signoff/release_2.2.1.sha256`. Each release runs the full `signoff run` (into `build/signoff/lough_pmx`, `build/signoff/lough_pmx_channel_mask`, `build/signoff/lough_pmx_150` and `build/signoff/lough_pmx_150_rev3`), the scan, capture, BIST and four-state reset simulations on the final netlist, without delays and with SDF written at the slow and fast corners from sign-off's parasitics, the current-density check on sign-off's supply currents, `scripts/check_floorplan.py` on the final database and the latency check, and ends with a line of passed and failed steps. Every release adds the stricter antenna deck and `scripts/check_topmetal2_spacing` on its GDS, and release 2.2 `scripts/check_bist_en_bound` on its final netlist with sign-off's slow extraction. Release 1.1's, 2.0's and 2.2's simulations and latency check run in their own copies of the sources, because they read their release's chain table and harnesses there, and those of releases 2.0 and 2.2 run every functional clock at 6.666 ns, the slow SDF's too, and say so in their logs. A release that fails does not stop the others, so that one run lists every miss. After a change that moves the figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`, which sign-off's `record` check compares. `make signoff-lough_pmx`, `make signoff-lough_pmx_channel_mask`, `make signoff-lough_pmx_150` and `make signoff-lough_pmx_150_rev3` run one release.
 
 Build times were measured on this project's 15-core machine with other jobs running beside them. Run `rev3_second` built releases 1.0, 1.1 and 2.0 from an empty folder (`make -k -j 2 signoff-1.x signoff-lough_pmx_150`) with release 2.2's layout beside them, 22 threads on 15 cores: the GDS of releases 1.0 and 2.0 was written at 74 and 87 minutes, release 2.2 reached its ECO's database 82 minutes after its own start, and releases 1.0, 2.0 and 1.1 had ended their sign-offs and scripts at 130 minutes. Release 2.2's stage after the ECO takes about 9 minutes, its final database and GDS 3, and its sign-off with the project's scripts about 40. Run `signoff_rev3`, `make signoff` on built databases, took 56 minutes. Run `signoff_order`, `make signoff` from an empty folder, wrote the GDS of releases 1.0, 2.2 and 2.0 at 75, 98 and 100 minutes before it was stopped on release 2.0's hash miss; its second part, in the same folder after the mend, built releases 2.0 and 2.2 again from placement to GDS in 83 and 92 minutes, with release 1.1's ECO beside them, and ended every sign-off and script at 128 minutes. Run `signoff_metal`, one `make signoff` from an empty folder for all four releases, took 152 minutes: the GDS of releases 1.0, 2.0, 2.1 and 1.1 was written at 91, 102, 113 and 131 minutes, their sign-offs ended at 105, 118, 129 and 144 minutes, and release 1.1's scripts ended the run. Run `signoff_full`, the same for three releases, took 170 minutes: release 1.0's GDS was written at 87 minutes and release 2.0's at 101, their sign-offs ended at 103 and 121 minutes, and release 1.1's ECO and sign-off at 154, and its scripts ended the run. Run `signoff_clean`, with CI and two other runs beside it for part of the time, took 183 minutes (GDS at 106 and 122 minutes). Run `route_rebuild` (`make signoff THREADS=8` from an empty folder, release 1.0 alone, before release 2.0 existed) took 98 minutes to the GDS, 34 of them in the detailed route and 38 in the ECO stage, which routes every net again, and 34 minutes for the sign-off and the project's scripts.
 
-Release 1.0's flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes in a func and a shift session, then antenna repair on new global routes, a new detailed route, and upsizing of the drivers that its extraction shows overloaded), `make antennas` (jumpers at the SRAM inputs) and `make gds`, each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-capture`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff` and compares the timing models with the netlist, as the integration notes describe. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count and is part of each stage's inputs.
+Release 1.0's flow stages are `make synth`, `make floorplan`, `make pdn`, `make gpl`, `make place`, `make cts`, `make grt` (global route with slew, capacitance, setup and antenna repair), `make hold` (four sessions on the global routes, one corner and mode each), `make route`, `make eco` (repair at every corner on the extracted routes in a func and a shift session, then antenna repair on new global routes, a new detailed route, and upsizing of the drivers that its extraction shows overloaded), `make antennas` (jumpers at the SRAM inputs) and `make gds` (the final database, in which `flow/ring.tcl` narrows the core ring's TopMetal2 line, and the GDS), each writing its database under `build/flow`. `make timing` reports every mode at each corner, and `make sim-scan`, `make sim-capture`, `make sim-bist`, `make sim-reset` and `make check-current` run the project's own netlist and grid checks one at a time (`NETLIST=build/flow/6_final.v` for the final netlist). `make handoff HANDOFF_RUN=name` writes the hand-off views of the final database into `build/handoff` and compares the timing models with the netlist, as the integration notes describe. A stage is redone when the content of its inputs changes. `THREADS` (default 4) pins the thread count and is part of each stage's inputs.
 
 Release 1.1 is built under `build/channel_mask`. `make eco-sources` copies the sources there and applies the patches of `eco/channel_mask/`, `make eco-synth` synthesizes the patched RTL with release 1.0's script, `make eco-layout` runs `eco/channel_mask/eco.tcl` on `build/flow/6_final.odb` (the patch with slew, capacitance and setup repair, six hold sessions of one corner and mode each, and the detailed route of the changed nets, after which a buffer drives the ECO's new loads on any net that the extraction puts at 80% of a slew or capacitance limit), and `make eco-gds` runs the antenna stage on it and finishes, streams and fills it as release 1.0 does. Its hand-off views are written by `make handoff FLOW_DIR=build/channel_mask/flow SIGNOFF_DIR=build/signoff/lough_pmx_channel_mask HANDOFF_DIR=build/handoff_channel_mask HANDOFF_RUN=name`.
 
@@ -141,10 +163,10 @@ Release 2.2 is built under `build/rev3_150` from release 2.0's settings and rele
 | `model/` | vector-level reference model and its cases |
 | `tb/` | top-level testbench and the SRAM model with fault injection |
 | `tests/cases/` | bench scenarios and the script that generates them |
-| `tests/latency/`, `tests/netlist/` | harnesses of the latency check and the netlist simulations |
+| `tests/latency/`, `tests/netlist/`, `tests/ring/` | harnesses of the latency check, the netlist simulations and the ring trim |
 | `constraints/` | SDC for modes func, shift and bist |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | latency, floorplan, netlist-simulation, current-density, release hash, stricter antenna deck and front-end layer checks, and the pinout, spare-table and model-comparison scripts |
+| `scripts/` | latency, floorplan, netlist-simulation, current-density, release hash, stricter antenna deck, TopMetal2 space and front-end layer checks, and the pinout, spare-table and model-comparison scripts |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `eco/channel_mask/` | release 1.1: RTL, bench, model, scenario and specification patches, the ECO script, its make rules and picture |
 | `flow/speed_150/` | release 2.0: its settings, its design description for sign-off, the driver and spare steps and its make rules |
