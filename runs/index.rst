@@ -57,6 +57,7 @@ rev3_second             sign-off    +0.254    0.00      +0.085    0         0   
 signoff_rev3            sign-off    +0.254    0.00      +0.085    0         0       427,975
 signoff_order           sign-off    +0.254    0.00      +0.085    0         0       427,975
 antenna_jumpers         sign-off    +0.539    0.00      +0.039    0         0       409,779
+ring_spacing            sign-off    +0.539    0.00      +0.039    0         0       409,779
 ======================  ==========  ========  ========  ========  ========  ======  ============
 
 The overflow of the placement runs is that of global placement at its end,
@@ -118,3 +119,9 @@ ns), which the Hold column does not show.
 ``antenna_jumpers`` built releases 1.0.2, 1.1.1 and 2.0.1, releases 1.0,
 1.1 and 2.0 with jumpers at the SRAM inputs that come near the stricter
 antenna deck's limit, and its row gives release 1.0.2's figures.
+
+``ring_spacing`` built releases 1.0.3, 1.1.2, 2.0.2 and 2.2.1, releases
+1.0.2, 1.1.1, 2.0.1 and 2.2 with the core ring's TopMetal2 line narrowed
+for the layout rule TM2.bR, and its row gives release 1.0.3's figures. Its
+DRC count is the kit's deck's, which does not find TM2.bR between two wide
+lines; the project's ``scripts/check_topmetal2_spacing`` does.

@@ -49,9 +49,10 @@ and 2.2):
 4. From 17:15, ``make signoff SIGNOFF_ARGS=--record``, which checked those
    hashes, signed off releases 1.0.3, 2.0.2 and 2.2.1, and built and signed
    off release 1.1.2 on release 1.0.3's final database.
-5. The release runs of releases 1.0.3, 2.0.2 and 2.2.1, ``signoff run ...
-   --release`` in their own ``--out`` at ``-j 3``, beside release 1.1.2's
-   ECO and sign-off.
+5. The release runs, ``signoff run ... --release`` in their own ``--out``:
+   those of releases 1.0.3, 2.0.2 and 2.2.1 at ``-j 3`` from 18:08, beside
+   release 1.1.2's ECO and sign-off, and release 1.1.2's at ``-j 4`` after
+   its sign-off, beside its scripts.
 
 The trim
 ========
@@ -97,7 +98,51 @@ releases 2.0.1 and 2.2. On the final GDS of releases 1.0.3, 2.0.2 and
 Sign-off
 ========
 
-RESULTS_TABLE
+========================  ===============  ===============  ===============  ===============
+Figure                    Release 1.0.3    Release 1.1.2    Release 2.0.2    Release 2.2.1
+========================  ===============  ===============  ===============  ===============
+Verdict                   SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+Checks                    29               30               30               30
+With --release            PASS, 30         PASS, 31         PASS, 31         PASS, 31
+Project's scripts         11 passed        10 passed, 1     11 passed        12 passed
+                          0 failed         failed           0 failed         0 failed
+TM2.bR check on the GDS   pass             pass             pass             pass
+Stricter deck             no item          8 items          no item          no item
+Setup, func, slow (ns)    +0.539           +0.339           +0.087           +0.254
+Hold (ns)                 +0.039           +0.037           +0.082           +0.085
+Wire length (um)          2,089,293        2,109,067        2,138,692        2,150,072
+Power (mW)                58.4             58.5             66.8             66.9
+Static drop, VDD (mV)     2.74             2.75             2.91             3.23
+========================  ===============  ===============  ===============  ===============
+
+``make signoff`` ended in 99 minutes with::
+
+   check_release_hashes: PASS: 2 files equal release 1.0.3's
+   check_release_hashes: PASS: 2 files equal release 2.0.2's
+   check_release_hashes: PASS: 2 files equal release 2.2.1's
+   SIGNOFF PASS lough_pmx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lough_pmx_150: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lough_pmx_150_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lough_pmx_channel_mask: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: signoff/lough_pmx.toml: 11 passed, 0 failed
+   signoff: signoff/lough_pmx_150.toml: 11 passed, 0 failed
+   signoff: signoff/lough_pmx_150_rev3.toml: 12 passed, 0 failed
+   signoff: signoff/lough_pmx_channel_mask.toml: 10 passed, 1 failed
+   signoff: releases 1.0, 1.1, 2.0 and 2.2 in 99 min
+
+and make's error for release 1.1.2's failed script. The
+release runs ended::
+
+   SIGNOFF PASS lough_pmx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lough_pmx_150: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lough_pmx_150_rev3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lough_pmx_channel_mask: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1.2's release run passed with the row of
+``lough_pmx_channel_mask.check_antenna_deck`` in ``signoff/pending``,
+whose key names none of sign-off's checks; the run's output names no
+pending item, so a row of that kind does not hold back a release run. The row is the project's record of the miss, and the release is
+not signed off while it stands.
 
 The figures of releases 1.0.3, 2.0.2 and 2.2.1 equal those of releases
 1.0.2, 2.0.1 and 2.2 in ``runs/signoff.csv``, which the ``--record`` runs
@@ -107,7 +152,32 @@ TopMetal2's worst wire at 3.6% of its bound on each of the three, a strap
 and not the narrowed line, and TopVia2's worst array at 4.6% to 4.7%, as
 the power integrity document gives for release 1.0.
 
-RELEASE_11
+Release 1.1.2
+=============
+
+Release 1.1.2's ECO on release 1.0.3's final database added the same 73
+cells as release 1.1.1's, with the same three load buffers, and its
+``frozen`` goals and figures are release 1.1.1's: 0 cells moved, removed
+or resized, 440 nets routed again by sign-off's count. Its antenna stage
+found no SRAM input net over 195 (worst 194.5, ``net6000``) and changed
+nothing, and its final database has 23,030 cells, fillers aside.
+
+The stricter antenna deck marks release 1.1.2's GDS as it marked release
+1.1.1's::
+
+   check_antenna_deck: MARK Ant.b_Metal4     ratio   200.5 limit 200    at (733.87, 2151.97) um, gate 0.130 um2, ...
+   check_antenna_deck: FAIL: 8 marked items over their limit on 2 nets
+
+These are the two gates of input ``A`` of ``eco_load_buffer_2`` on
+``u_core.band_done[0]``, on Metal4 and each layer above. The row of
+``signoff/pending`` now names releases 1.1.1 and 1.1.2. No repair was tried
+in this run: the flow's check passes the gate, and reading from the flow's
+antenna report which other gates the deck would judge the same way was
+started here and not finished. On release 1.0's ECO database, the highest
+cumulative ratio of each gate over all metal layers passes 200 at 1,321
+gates, and up to the layer at which the flow counts the driver at 997, yet
+the deck marks none of them on release 1.0.3's GDS, so neither reading is
+the deck's.
 
 What was not run
 ================

@@ -31,6 +31,10 @@ The picture is release 2.2's final database of run `rev3_second` (SRAMs green, s
 | 1.0.2 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (29 checks), and PASS with `--release` (30 checks) |
 | 1.1.1 | 25d2146 | `antenna_jumpers` | Not signed off while its row in `signoff/pending` stands: the project's stricter antenna deck marks the input of `eco_load_buffer_2` at 200.5 against 200, so its scripts end "9 passed, 1 failed"; SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
 | 2.0.1 | 25d2146 | `antenna_jumpers` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
+| 1.0.3 | 4fda3ef | `ring_spacing` | SIGNOFF PASS (29 checks), and PASS with `--release` (30 checks); scripts "11 passed, 0 failed" |
+| 1.1.2 | 4fda3ef | `ring_spacing` | Not signed off while its row in `signoff/pending` stands: the stricter antenna deck marks the input of `eco_load_buffer_2` at 200.5 against 200, as on release 1.1.1, so its scripts end "10 passed, 1 failed"; SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks) |
+| 2.0.2 | 4fda3ef | `ring_spacing` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks); scripts "11 passed, 0 failed" |
+| 2.2.1 | 4fda3ef | `ring_spacing` | SIGNOFF PASS (30 checks), and PASS with `--release` (31 checks); scripts "12 passed, 0 failed" |
 
 Release 1.0's RTL is locked. `make gds` and `make signoff` build release 1.0.3, whose stages up to the ECO are release 1.0's and whose antenna stage is release 1.0.2's: in run `antenna_jumpers` the final DEF and netlist written from the ECO's database, before the antenna stage, equalled those of run `route_eco_upsize`, and in run `ring_spacing` those written from the antenna stage's database by release 1.0.2's final stage equalled release 1.0.2's. Release 1.0.1 changes only the hand-off and the records: the timing models give `edge_clk` from `clk`, `make handoff` compares every arc of the models with the netlist's timing (`scripts/compare_models`), and the integration notes give `edge_data` from the netlist, because the timing-model writer gives it no arc. Run `route_rebuild` built release 1.0 once from an empty folder with `make signoff THREADS=8`, and its final DEF and netlist are byte for byte those of `route_eco_upsize`, so every figure of the release 1.0 column below holds for it too (`runs/route_rebuild.rst`). Release 1.1 is the channel-mask ECO of `eco/channel_mask/`, signed off with `signoff/lough_pmx_channel_mask.toml` (`runs/eco_mask.rst`).
 
@@ -46,7 +50,7 @@ Release 2.1 is the metal-only ECO of `eco/metal_150/` on release 2.0's final dat
 
 Release 2.2 is laid out again from synthesis and signed off with `signoff/lough_pmx_150_rev3.toml`, which takes the specification's limits of the 150 MHz grade, compares the final netlist with the synthesis of release 2.2's RTL (`equiv`) and with that RTL (`rtl`), and starts its `frozen` comparison from release 2.0's final database, keeping ports, pins, pin order and outline. Run `rev3_second` built it with `make rev3-gds` and signed it off with `make signoff-lough_pmx_150_rev3 SIGNOFF_ARGS=--record`: SIGNOFF PASS with 30 checks, and the project's scripts passed, "11 passed, 0 failed", the stricter antenna deck and the bound of `bist_en` (slack +1.715 ns at the slow corner on sign-off's extraction) included (`runs/rev3_second.rst`). Run `signoff_rev3` was then one `make signoff` in the same folder, with every database built: no stage ran again but release 1.1's ECO steps up to its ECO database, which came out the same, so its final database was not written again (`runs/signoff_order.rst` gives the cause); releases 1.0 and 2.0 equalled their recorded hashes, and releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing, `record` included, in 56 minutes (`runs/signoff_rev3.rst`). Run `signoff_order` was the first `make signoff` from an empty folder since then. At commit 36e7247, release 2.0's final DEF and netlist differed from its recorded hashes, and release 2.2's from those of `rev3_second`, because release 2.0's step before repair made the register read buffers in an order that changed from run to run. From commit 1e83484 each release's make rules name that order (`READ_DRIVER_ORDER`), and in the same folder both releases were then built again byte for byte as signed off, their GDS equal but for the dates that it records; releases 1.0, 1.1, 2.0 and 2.2 ended SIGNOFF PASS with their scripts passing (`runs/signoff_order.rst`). A build of release 2.0 or 2.2 at an earlier commit may not repeat its signed-off database. `signoff/pending` was empty at that commit. Release 2.2's release run, `signoff run signoff/lough_pmx_150_rev3.toml --release` in its own `--out` on the database of `rev3_second`, ends SIGNOFF PASS with 31 checks, `record` included. The first full layout of release 2.2 (run `rev3_build`) missed recovery from `rst_n` by 0.916 ns, a capture simulation with the slow SDF and the stricter antenna deck on 8 SRAM inputs (`runs/rev3_build.rst`). `make rev3-handoff HANDOFF_RUN=rev3_second` wrote release 2.2's hand-off views, `scripts/compare_models` passed on all 167 arcs at each corner, now with the release's own constraints, and its pinout equals release 1.0's.
 
-The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on the GDS of releases 2.1, 2.2, 1.0.2 and 2.0.1. On release 1.1.1's it marks one buffer input (section Antennas at the SRAM inputs). `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill.
+The stricter antenna deck of `signoff help closing` is the project's own check of the metal inside the SRAMs, which sign-off's `antenna` check passes because it reads no metal inside them: `scripts/check_antenna_deck` runs it on a GDS, traces each marked gate to its SRAM pin and net, and fails on any ratio over 200. It failed on release 2.0's GDS with the three recorded nets (`runs/metal_deck.rst`) and marks nothing on the GDS of releases 2.1, 2.2, 1.0.2, 2.0.1, 1.0.3, 2.0.2 and 2.2.1. On those of releases 1.1.1 and 1.1.2 it marks one buffer input (section Antennas at the SRAM inputs). `scripts/compare_front_end` compares every front-end layer of release 2.1's GDS with release 2.0's by shapes, because sign-off's `frozen` check reads databases and not the GDS fill; it failed on a copy of release 2.0's GDS with one moved cell and passes on release 2.1's, which differs from release 2.0's only in Metal1 to Metal5, Via1 to Via4 and their fill.
 
 ## Antennas at the SRAM inputs
 
@@ -59,6 +63,8 @@ Run `antenna_jumpers` (flow figures, route and SRAM ratio added):
 | 1.0.2 | 6 | 240.0 (`net6357`, channel 6's `A_BIST_ADDR[7]`) | 194.5 | 158, 100 of them clock nets; cells, pins and grid as release 1.0 | no item (11.0 min) |
 | 1.1.1 | 0 after its ECO, which keeps release 1.0.2's jumpers | 194.5 (`net6000`) | 194.5 | none in the stage | fails: the input of the ECO's `eco_load_buffer_2` on `u_core.band_done[0]` at 200.5 against 200, its two gates on Metal4 to TopMetal2, 8 items (13.2 min) |
 | 2.0.1 | 6 | 246.7 (`net6538`, channel 6's `A_BIST_ADDR[6]`) | 190.7 | 152, 103 of them clock nets; cells, pins and grid as release 2.0 | no item (10.8 min) |
+
+Run `ring_spacing` ran the same stage again on releases 1.0.3, 1.1.2 and 2.0.2 with the same figures, and the stricter deck gave the same verdicts on their GDS: no item on releases 1.0.3, 2.0.2 and 2.2.1, and on release 1.1.2 the same 8 items at the input of `eco_load_buffer_2`.
 
 ## TopMetal2 space of the core ring
 
